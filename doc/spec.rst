@@ -254,7 +254,8 @@ History is not cleared at reset. Instead a valid flag for each frequency
 of a subframe of that frequency that had all 172 lines and no flagged
 line. A subframe with a flagged line clears the flag of its frequency.
 While ``hist_valid[f]`` is clear, ``age_f`` is read as 0 for every pixel,
-so no output depends on memory contents from before the reset.
+and while both flags are clear, ``conf`` is read as 0 as well, so no
+output depends on memory contents from before the reset.
 
 Blend
 ~~~~~
@@ -345,7 +346,11 @@ subframe mark                       until the next frame mark
 
 A flagged line leaves with the invalid flag on every word and depth 0,
 and writes no history. The subframe's frequency loses ``hist_valid``.
-The other fields of a flagged line are not specified. The missing columns of a short line are never
+The other fields of a flagged line are not specified, and neither is the
+configuration that governs timer lines running after a frame mark that
+came too early. A gap inside a line is not an error. When the previous
+subframe had a single line, its line period is unknown and the vertical
+blanking is not checked. The missing columns of a short line are never
 written, so output lines ``j - h`` to ``j`` may also be short, and their
 words are not specified.
 

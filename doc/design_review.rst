@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and received only the requirements and the plan. They worked
+concrete cases through it by reading and arithmetic on the kit's
+datasheets, LEF and Liberty; no flow or simulation was run for the review.
+A second review of the plan followed, also by reading alone. Every finding
+below was checked against the plan and is fixed in the specification.
+The last column names the testbench run (``+test=NAME``) or flow run that
+covers the finding; its status is in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - History-bank clock gates held ``A_MEN = A_WEN = 1`` after a bank's
+       last access, so bank 0 rewrote word 2047 on every clock for the
+       rest of the subframe (about 134 mW instead of 12 mW at typical).
+       Gating the capture register the same way lost the last word of
+       each bank, so pixels (62, 18) and (63, 18) blended against the
+       wrong history.
+     - high
+     - ``A_MEN``, ``A_WEN``, ``A_REN`` and the read-select registers are
+       never gated and reset to 0. Address and data registers are gated
+       open for the addressed cycle and the next. The capture register is
+       enabled by the read request delayed to its capture edge.
+     - RTL assertion (at most one bank enabled) in every run;
+       ``workload`` compares the pixels at all nine bank ends; power from
+       the workload's activity
+   * - R2
+     - The first subframe after a pixel reset unwrapped against the other
+       frequency's history, which was never written, so 38,528 words came
+       from power-up memory without the invalid flag. A first subframe cut
+       at line 100 marked 72 lines of stale history valid.
+     - high
+     - A valid flag for each frequency, set only after a complete
+       subframe of that frequency without a flagged line. While the other
+       frequency's flag is clear, depth is 0 with the invalid flag.
+     - ``pix_reset`` and ``format`` (first subframe cut at line 100), on
+       RTL and on the gate netlists from random and all-ones starts
+   * - R3
+     - The two phases were blended separately, so after a depth step (box
+       at 3.37 m replaced by a wall at 7.00 m, 80/60 MHz) the unwrap paired
+       a fresh phase with a stale one and output about 1.4 m, unflagged,
+       for up to 11 subframes.
+     - high
+     - The wrapped phase jump and the unwrap residual are checked against
+       register limits. On a failure both frequencies' history of the
+       pixel restarts, and the pixel is invalid until both are measured
+       again.
+     - ``depth_step``
+   * - R4
+     - Ring packets had no framing. A ring reset at byte 2 left downstream
+       nodes two bytes into a packet, so the next packet completed it and
+       every later packet stayed shifted. A packet in the first cycle
+       after release lost its first byte to the synchronizer.
+     - high
+     - Packets are exactly four bytes, separated by an idle cycle. A node
+       applies only runs of exactly four bytes and, after its reset, takes
+       the first packet that starts after the release has passed its
+       synchronizer.
+     - ``ring_reset``, ``registers``
+   * - R5
+     - A toggle-synchronized configuration crossing missed a ring reset
+       after an even number of writes, and a write landing on the frame
+       mark could be captured half old and half new (0x00FF to 0x0100 read
+       as 0x01FF).
+     - high
+     - Four-phase request and acknowledge with the ring-side pending flag
+       reset to 1. The pixel side copies a shadow on the synchronized
+       request and applies it at the frame mark. A write during a transfer
+       starts another.
+     - ``config_crossing``
+   * - R6
+     - A deliberate 0.3-ns SRAM clock lead broke the 0.6-ns skew limit
+       under 5% OCV (0.62 ns between a west-end row macro and a register).
+       The macros' input hold times (up to 1.05 ns at slow) needed
+       1,100 to 2,200 delay cells that the plan had not counted.
+     - medium
+     - No deliberate lead. Each macro clock hangs on the leaf branch of
+       its interface registers, trunk buffers 800 to 1,000 um apart, and
+       hold cells are budgeted in the lanes.
+     - clock-tree run with the project's skew and insertion script;
+       signoff setup and hold at slow and fast (first full pass, not run
+       yet)
+   * - R7
+     - The depth stream carried no subframe mark. After an early subframe
+       mark at line 100 the formatter took frequency 1 lines 0 to 71 as
+       frequency 0 lines 100 to 171.
+     - low
+     - ``depth_subframe_start`` on the first word of every subframe.
+     - ``format`` (early and missing subframe marks)
+   * - R8
+     - Dropping the products' low bits made ``var(A)`` negative on a flat
+       patch (at 7x7 with A = 1001, ``N * sum(A^2) - sum(A)^2 = -2,401``),
+       so the reciprocal could divide by zero or flip the sign of the
+       gain.
+     - low
+     - The variance is clamped at zero before eps is added, and eps has a
+       floor of 16.
+     - ``flat_field`` at 5x5; the model's unit test at 7x7
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After the ring had programmed new limits and the transfer had
+       completed, a pixel reset alone would either fall back to defaults
+       with nothing to resend the registers, or leave the applied
+       configuration undefined at power-up. A ring reset alone likewise
+       lost the ring's copy of the sticky status.
+     - high
+     - The pixel side resets to defaults and raises a needs-data flag,
+       synchronized to the ring side, which resends. Frame marks are
+       ignored until a configuration has arrived. Status is resent when
+       the ring side needs it.
+     - ``pix_reset``, ``ring_reset``
+   * - S2
+     - A ring reset on the clock edge that copies the held registers into
+       the shadow could put a mixed configuration into use, some bits old
+       and some default.
+     - high
+     - The configuration is sent from hold registers that the ring reset
+       does not clear, loaded only while the handshake is idle.
+     - ``config_crossing``
+   * - S3
+     - A subframe marked invalid for short blanking still wrote its phases
+       into the history, so the next subframe of the other frequency
+       paired its phase with the invalid one and left unflagged.
+     - high
+     - A flagged line writes no history, and a flagged subframe clears the
+       valid flag of its frequency until a complete, clean subframe of
+       that frequency has been written.
+     - ``format``
