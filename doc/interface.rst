@@ -186,9 +186,18 @@ event                    outcome
 
 A reset is released through a two-stage synchronizer, so the logic behind
 a port leaves reset on the second rising edge of its clock after the reset
-input rises. No port accepts a transfer before that edge. A ring packet
-whose first byte arrives before that edge is dropped whole, and the node
-forwards nothing until it has seen an idle input cycle.
+input rises, and the first transfer that it accepts is sampled on the
+third. A ring packet whose first byte is sampled on the second edge or
+earlier is dropped whole, and the node forwards nothing until it has seen
+an idle input cycle. A packet whose first byte is sampled on the third
+edge or later is taken.
+
+After a pixel-domain reset, ``STATUS`` and ``APPLIED_EPS`` keep the values
+sent before the reset until the pixel domain has received its
+configuration and sent a new status. A run of more than four bytes that a
+reset cuts right after its fourth byte reaches the next node as a
+four-byte packet, which that node cannot tell from a legal one. This
+needs illegal traffic and a reset together.
 
 Conflicts and ordering
 ----------------------

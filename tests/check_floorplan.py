@@ -1,0 +1,447 @@
+#!/usr/bin/env -S openroad -python -exit -no_splash
+import os
+import re
+import sys
+
+import odb
+
+HISTORY = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+ROW = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+COLUMN = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# floorplan targets
+UTILIZATION = (0.50, 0.60)
+BANK_GAP = 60.0
+BANK_LANE = 80.0
+PAIR_LANE = 120.0
+CORRIDOR = 130.0
+KEEP_OUT = 10.0
+ROW_HEIGHT = 3.78
+PIXEL_CHAINS = 8
+CHAIN_SPREAD = 0.01
+
+WEST = re.compile(r"(pix_clk|pix_rst_n|tap_.*|scan_en|test_mode|scan_in.*|scan_out.*)")
+EAST = re.compile(r"depth_.*")
+NORTH = re.compile(r"ring_.*")
+SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+SUPPLY_LAYER = "TopMetal1"
+CHIP_LAYERS = ("TopVia2", "TopMetal2")
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+class Design:
+    def __init__(self, path):
+        self.db = odb.dbDatabase.create()
+        odb.read_db(self.db, path)
+        self.block = self.db.getChip().getBlock()
+        self.units = self.block.getDbUnitsPerMicron()
+        self.core = self.box(self.block.getCoreArea())
+        self.die = self.box(self.block.getDieArea())
+
+    def box(self, rect):
+        return tuple(value / self.units for value in (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+
+    def macros(self, master):
+        found = [inst for inst in self.block.getInsts() if inst.getMaster().getName() == master]
+        return sorted(found, key=lambda inst: self.box(inst.getBBox())[:2])
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def near(value, target, tolerance=ROW_HEIGHT):
+    return abs(value - target) <= tolerance
+
+
+def check_macros(design, failures):
+    x0, y0, x1, y1 = design.core
+    banks = design.macros(HISTORY)
+    rows = design.macros(ROW)
+    columns = design.macros(COLUMN)
+    if (len(banks), len(rows), len(columns)) != (10, 2, 4):
+        failures.append(f"macros: expected 10, 2 and 4 instances, found {len(banks)}, {len(rows)} and {len(columns)}")
+        return None
+
+    for inst in banks + rows + columns:
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            failures.append(f"macros: {inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+
+    # history banks in two rows along the north and south core edges, pin edges facing the channel
+    north = [inst for inst in banks if near(design.box(inst.getBBox())[3], y1)]
+    south = [inst for inst in banks if near(design.box(inst.getBBox())[1], y0)]
+    if len(north) != 5 or len(south) != 5:
+        failures.append(f"macros: {len(north)} banks on the north core edge and {len(south)} on the south, expected 5 and 5")
+        return None
+    for row, orientation in ((north, "R0"), (south, "MX")):
+        for inst in row:
+            if inst.getOrient() != orientation:
+                failures.append(f"macros: {inst.getName()} is {inst.getOrient()}, its row needs {orientation}")
+        boxes = sorted(design.box(inst.getBBox()) for inst in row)
+        for left, right in zip(boxes, boxes[1:]):
+            if not BANK_GAP <= right[0] - left[2] <= BANK_GAP + 1.0:
+                failures.append(f"macros: gap of {right[0] - left[2]:.2f} um between banks at x {left[2]:.2f}, "
+                                f"expected {BANK_GAP:.0f}")
+    north_bottom = min(design.box(inst.getBBox())[1] for inst in north)
+    south_top = max(design.box(inst.getBBox())[3] for inst in south)
+    corridor = x1 - max(design.box(inst.getBBox())[2] for inst in south)
+    if corridor < CORRIDOR - 1.0:
+        failures.append(f"macros: the corridor east of the south row is {corridor:.1f} um, expected {CORRIDOR:.0f}")
+
+    # raw rows under the north lane, column statistics in facing pairs above the south lane
+    for inst in rows:
+        box = design.box(inst.getBBox())
+        if inst.getOrient() != "R0" or not near(box[3], north_bottom - BANK_LANE):
+            failures.append(f"macros: {inst.getName()} is not R0 under the north lane (top {box[3]:.2f}, "
+                            f"{inst.getOrient()})")
+    lower = [inst for inst in columns if inst.getOrient() == "MX"]
+    upper = [inst for inst in columns if inst.getOrient() == "R0"]
+    if len(lower) != 2 or len(upper) != 2:
+        failures.append("macros: the column-statistics macros are not two MX and two R0")
+    else:
+        lower_top = max(design.box(inst.getBBox())[3] for inst in lower)
+        for inst in lower:
+            if not near(design.box(inst.getBBox())[1], south_top + BANK_LANE):
+                failures.append(f"macros: {inst.getName()} does not sit on the south lane")
+        for inst in upper:
+            if not near(design.box(inst.getBBox())[1], lower_top + PAIR_LANE):
+                failures.append(f"macros: {inst.getName()} is not {PAIR_LANE:.0f} um above its facing pair")
+    for group in (rows, lower, upper):
+        boxes = sorted(design.box(inst.getBBox()) for inst in group)
+        if boxes and (not near(boxes[0][0], x0, 1.0) or boxes[-1][2] > (x0 + x1) / 2):
+            failures.append(f"macros: {', '.join(inst.getName() for inst in group)} are not at the west end")
+
+    def row_gaps(row):
+        boxes = sorted(design.box(inst.getBBox()) for inst in row)
+        return [(left[2], right[0]) for left, right in zip(boxes, boxes[1:])]
+
+    ring = design.block.findBTerm("ring_clk")
+    ring_x = design.box(ring.getBBox())[0] if ring else None
+    free = [(max(design.box(inst.getBBox())[2] for inst in south), y0, x1, south_top)]
+    free += [(gap[0], y0, gap[1], south_top) for gap in row_gaps(south)]
+    free += [(gap[0], north_bottom, gap[1], y1) for gap in row_gaps(north)
+             if ring_x is None or not gap[0] < ring_x < gap[1]]
+    return {"north_bottom": north_bottom, "south_top": south_top, "gaps": row_gaps(north), "free": free,
+            "macros": [design.box(inst.getBBox()) for inst in banks + rows + columns]}
+
+
+def check_cells(design, layout, failures):
+    x0, y0, x1, y1 = design.core
+    keep_outs = [(box[0] - KEEP_OUT, box[1] - KEEP_OUT, box[2] + KEEP_OUT, box[3] + KEEP_OUT)
+                 for box in layout["macros"]]
+    free = layout["free"]
+    cell_area = 0.0
+    macro_area = 0.0
+    placed = 0
+    for inst in design.block.getInsts():
+        master = inst.getMaster()
+        box = design.box(inst.getBBox())
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        if master.isBlock():
+            macro_area += area
+            continue
+        if master.isFiller():
+            continue
+        cell_area += area
+        if not inst.isPlaced():
+            failures.append(f"cells: {inst.getName()} is not placed")
+            continue
+        placed += 1
+        if any(overlaps(box, keep_out) for keep_out in keep_outs):
+            failures.append(f"keep-outs: {inst.getName()} at ({box[0]:.2f}, {box[1]:.2f}) is within "
+                            f"{KEEP_OUT:.0f} um of a macro")
+        if any(overlaps(box, area_box) for area_box in free):
+            failures.append(f"keep-outs: {inst.getName()} at ({box[0]:.2f}, {box[1]:.2f}) is in the corridor "
+                            "or a gap between banks")
+    utilization = (cell_area + macro_area) / ((x1 - x0) * (y1 - y0))
+    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+        failures.append(f"utilization: {100 * utilization:.1f}%, expected {100 * UTILIZATION[0]:.0f}% "
+                        f"to {100 * UTILIZATION[1]:.0f}%")
+    if placed == 0:
+        failures.append("cells: no standard cell is placed")
+    return utilization, placed
+
+
+def check_pins(design, layout, failures):
+    dx0, dy0, dx1, dy1 = design.die
+    for bterm in design.block.getBTerms():
+        name = bterm.getName()
+        pins = bterm.getBPins()
+        if not pins:
+            failures.append(f"pins: {name} has no pin")
+            continue
+        for pin in pins:
+            for shape in pin.getBoxes():
+                layer = shape.getTechLayer().getName()
+                box = design.box(shape)
+                if bterm.getSigType() in ("POWER", "GROUND"):
+                    if layer != SUPPLY_LAYER:
+                        failures.append(f"pins: supply pin {name} on {layer}, expected {SUPPLY_LAYER}")
+                    continue
+                if layer not in SIGNAL_LAYERS:
+                    failures.append(f"pins: {name} on {layer}, outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
+                if WEST.fullmatch(name):
+                    side, ok = "west", near(box[0], dx0, 0.01) and layout["south_top"] < box[1] < layout["north_bottom"]
+                elif EAST.fullmatch(name):
+                    side, ok = "east", near(box[2], dx1, 0.01) and layout["south_top"] < box[1] < layout["north_bottom"]
+                elif NORTH.fullmatch(name):
+                    in_gap = any(gap[0] < box[0] and box[2] < gap[1] for gap in layout["gaps"])
+                    side, ok = "north", near(box[3], dy1, 0.01) and in_gap
+                else:
+                    failures.append(f"pins: {name} has no side in the pin plan")
+                    continue
+                if not ok:
+                    failures.append(f"pins: {name} at ({box[0]:.2f}, {box[1]:.2f}) is not on the {side} edge "
+                                    "where the plan puts it")
+
+
+def check_layers(design, failures):
+    tech = design.db.getTech()
+    top = tech.findRoutingLayer(design.block.getMaxRoutingLayer())
+    if top is None or top.getName() != SIGNAL_LAYERS[-1]:
+        failures.append(f"layers: the database routes signals up to {top.getName() if top else 'nothing'}, "
+                        f"expected {SIGNAL_LAYERS[-1]}")
+    if design.block.findTrackGrid(tech.findLayer("TopMetal2")) is not None:
+        failures.append("layers: the database has TopMetal2 tracks")
+    for net in design.block.getNets():
+        used = set()
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.isVia():
+                    via = wire.getTechVia() or wire.getBlockVia()
+                    used |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                else:
+                    used.add(wire.getTechLayer().getName())
+        if used & set(CHIP_LAYERS):
+            failures.append(f"layers: supply net {net.getName()} uses {', '.join(sorted(used & set(CHIP_LAYERS)))}")
+
+    settings = {}
+    with open(os.path.join(PROJECT, "flow", "config.mk")) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    if settings.get("MAX_ROUTING_LAYER") != SIGNAL_LAYERS[-1]:
+        failures.append(f"layers: flow/config.mk sets MAX_ROUTING_LAYER to {settings.get('MAX_ROUTING_LAYER')}")
+    if settings.get("MIN_ROUTING_LAYER") not in SIGNAL_LAYERS:
+        failures.append(f"layers: flow/config.mk sets MIN_ROUTING_LAYER to {settings.get('MIN_ROUTING_LAYER')}")
+    for script in ("pdn.tcl", "make_tracks.tcl", "fastroute.tcl"):
+        with open(os.path.join(PROJECT, "flow", script)) as text:
+            if "TopMetal2" in text.read():
+                failures.append(f"layers: flow/{script} names TopMetal2")
+    with open(os.path.join(PROJECT, "flow", "pdn.tcl")) as text:
+        pins = re.findall(r"-pins\s+\{?([\w ]+)\}?", text.read())
+    if not pins or any(layers.split() != [SUPPLY_LAYER] for layers in pins):
+        failures.append(f"layers: flow/pdn.tcl puts supply pins on {pins}, expected {SUPPLY_LAYER}")
+
+
+def driver(net):
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def upstream(net):
+    """The instance pin or port behind a net, past buffers and inverter pairs that repair adds."""
+    while True:
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm
+        source = driver(net)
+        if source is None:
+            return None
+        inst = source.getInst()
+        if inst.getMaster().getName().startswith("sg13g2_buf_"):
+            net = inst.findITerm("A").getNet()
+            continue
+        return source
+
+
+def clock_of(inst):
+    source = upstream(inst.findITerm("CLK").getNet())
+    while source is not None and not isinstance(source, odb.dbBTerm):
+        gate = source.getInst()
+        if not gate.getMaster().getName().startswith("sg13g2_slgcp") and \
+                not gate.getMaster().getName().startswith("sg13g2_lgcp"):
+            return None
+        source = upstream(gate.findITerm("CLK").getNet())
+    return source.getName() if source is not None else None
+
+
+def first_stage(inst, clocks):
+    """A synchronizer's first stage: data from the other clock, or a constant behind a raw reset."""
+    source = upstream(inst.findITerm("D").getNet())
+    if source is not None and not isinstance(source, odb.dbBTerm):
+        master = source.getInst().getMaster()
+        if master.isSequential() and clocks.get(source.getInst().getName()) not in (None, clocks[inst.getName()]):
+            return True
+        if master.getName().startswith("sg13g2_tie"):
+            reset = upstream(inst.findITerm("RESET_B").getNet())
+            return isinstance(reset, odb.dbBTerm)
+    return False
+
+
+def check_chains(design, failures):
+    flops = [inst for inst in design.block.getInsts() if inst.getMaster().isSequential()
+             and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(("sg13g2_slgcp", "sg13g2_lgcp"))]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
+    if plain:
+        failures.append(f"scan: {len(plain)} flops are not scan flops, such as {plain[0]}")
+    clocks = {inst.getName(): clock_of(inst) for inst in flops}
+    seen = {}
+    lengths = []
+    for chain in range(PIXEL_CHAINS + 1):
+        scan_out = design.block.findBTerm(f"scan_out[{chain}]")
+        gate = driver(scan_out.getNet()) if scan_out else None
+        source = upstream(gate.getNet()) if gate else None
+        gate = source.getInst() if source is not None and not isinstance(source, odb.dbBTerm) else None
+        if gate is None or not gate.getMaster().getName().startswith("sg13g2_and2"):
+            failures.append(f"scan: scan_out[{chain}] is not driven by an AND gate")
+            lengths.append(0)
+            continue
+        inputs = [upstream(gate.findITerm(pin).getNet()) for pin in ("A", "B")]
+        enables = [source for source in inputs if isinstance(source, odb.dbBTerm) and source.getName() == "scan_en"]
+        data = [source for source in inputs if source is not None and not isinstance(source, odb.dbBTerm)]
+        if len(enables) != 1 or len(data) != 1:
+            failures.append(f"scan: the gate on scan_out[{chain}] is not scan_en AND the chain's last flop")
+            lengths.append(0)
+            continue
+
+        expected = "ring_clk" if chain == PIXEL_CHAINS else "pix_clk"
+        members = []
+        source = data[0]
+        while source is not None and not isinstance(source, odb.dbBTerm):
+            inst = source.getInst()
+            if not inst.getMaster().getName().startswith("sg13g2_sdf") or source.getMTerm().getName() not in ("Q", "Q_N"):
+                failures.append(f"scan: chain {chain} passes through {inst.getName()}/{source.getMTerm().getName()}")
+                break
+            if inst.getName() in seen:
+                failures.append(f"scan: {inst.getName()} is on chains {seen[inst.getName()]} and {chain}")
+                break
+            seen[inst.getName()] = chain
+            members.append(inst)
+            if clocks[inst.getName()] != expected:
+                failures.append(f"scan: chain {chain} holds {inst.getName()} on {clocks[inst.getName()]}, "
+                                f"expected {expected}")
+            source = upstream(inst.findITerm("SCD").getNet())
+        if source is None or not isinstance(source, odb.dbBTerm) or source.getName() != f"scan_in[{chain}]":
+            failures.append(f"scan: chain {chain} does not start at scan_in[{chain}]")
+        if members and first_stage(members[0], clocks):
+            failures.append(f"scan: chain {chain} ends on the synchronizer stage {members[0].getName()}")
+        lengths.append(len(members))
+
+    pixel = lengths[:PIXEL_CHAINS]
+    if min(pixel) == 0 or max(pixel) - min(pixel) > max(2, CHAIN_SPREAD * max(pixel)):
+        failures.append(f"scan: pix_clk chains are {pixel} flops long, not about equal")
+    missing = [inst.getName() for inst in flops if inst.getName() not in seen
+               and inst.getMaster().getName().startswith("sg13g2_sdf")]
+    if missing:
+        failures.append(f"scan: {len(missing)} scan flops are on no chain, such as {missing[0]}")
+    return lengths
+
+
+def check(path):
+    design = Design(path)
+    failures = []
+    layout = check_macros(design, failures)
+    if layout is None:
+        return failures, "macros could not be matched to the plan"
+    utilization, placed = check_cells(design, layout, failures)
+    check_pins(design, layout, failures)
+    check_layers(design, failures)
+    lengths = check_chains(design, failures)
+    x0, y0, x1, y1 = design.core
+    summary = (f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, utilization {100 * utilization:.1f}%, "
+               f"{placed} placed cells, chains {lengths}")
+    return failures, summary
+
+
+def mutate(path, change):
+    design = Design(path)
+    change(design)
+    scratch = os.path.join(os.environ.get("TMPDIR", "/tmp"), f"check_floorplan_{os.getpid()}.odb")
+    odb.write_db(design.db, scratch)
+    try:
+        return check(scratch)[0]
+    finally:
+        os.remove(scratch)
+
+
+def flip_bank(design):
+    bank = max(design.macros(HISTORY), key=lambda inst: inst.getBBox().yMax())
+    status = bank.getPlacementStatus()
+    box = bank.getBBox()
+    x, y = box.xMin(), box.yMin()
+    bank.setPlacementStatus("PLACED")
+    bank.setOrient("MX")
+    bank.setLocation(x, y)
+    bank.setPlacementStatus(status)
+
+
+def move_pin(design):
+    bterm = design.block.findBTerm("depth_data[0]")
+    pin = bterm.getBPins()[0]
+    shape = pin.getBoxes()[0]
+    layer = shape.getTechLayer()
+    width, height = shape.xMax() - shape.xMin(), shape.yMax() - shape.yMin()
+    odb.dbBPin.destroy(pin)
+    pin = odb.dbBPin.create(bterm)
+    odb.dbBox.create(pin, layer, 0, shape.yMin(), width, shape.yMin() + height)
+    pin.setPlacementStatus("PLACED")
+
+
+def crowd_macro(design):
+    bank = design.macros(HISTORY)[0]
+    cell = next(inst for inst in design.block.getInsts() if inst.getMaster().getName().startswith("sg13g2_nand2_"))
+    box = bank.getBBox()
+    cell.setLocation(box.xMax() + 1000, box.yMin() + 100000)
+
+
+def break_chain(design):
+    flop = next(inst for inst in design.block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf"))
+    flop.findITerm("SCD").disconnect()
+
+
+def self_test(path):
+    failures, summary = check(path)
+    if failures:
+        print("check_floorplan: the unchanged layout fails, so the self-test cannot judge the bad copies")
+        for failure in failures:
+            print("FAIL", failure)
+        return 1
+    bad = 0
+    for change, expected in ((flip_bank, "macros:"), (move_pin, "pins: depth_data[0]"),
+                             (crowd_macro, "keep-outs:"), (break_chain, "scan:")):
+        caught = [failure for failure in mutate(path, change) if failure.startswith(expected)]
+        if caught:
+            print(f"check_floorplan: {change.__name__} caught: {caught[0]}")
+        else:
+            print(f"FAIL check_floorplan: {change.__name__} was not caught")
+            bad += 1
+    print("check_floorplan: self-test " + ("passed" if not bad else "failed"))
+    return 1 if bad else 0
+
+
+def main():
+    arguments = [argument for argument in sys.argv[1:] if argument != "--self-test"]
+    if len(arguments) != 1:
+        sys.exit("usage: check_floorplan.py [--self-test] PLACED_ODB")
+    if not os.path.exists(arguments[0]):
+        sys.exit(f"check_floorplan: {arguments[0]} does not exist")
+    if "--self-test" in sys.argv:
+        sys.exit(self_test(arguments[0]))
+    failures, summary = check(arguments[0])
+    for failure in failures:
+        print("FAIL", failure)
+    print(f"check_floorplan: {summary}")
+    print("check_floorplan: " + ("failed" if failures else "passed"))
+    sys.exit(1 if failures else 0)
+
+
+main()
