@@ -27,15 +27,15 @@ module filter_pipeline #(
 
   // The centre lane counts stages from the input register of the centre
   // pixel. The window's last pixel enters HALF clocks later, so its window
-  // sums meet the lane at stage 8 + HALF and the slot leaves at 24 + HALF,
-  // 24 clocks after that pixel was at the tap ports.
+  // sums meet the lane at stage 8 + HALF and the slot leaves at 25 + HALF,
+  // 25 clocks after that pixel was at the tap ports.
   localparam int HALF = (WINDOW_SIZE - 1) / 2;
   localparam int JOIN_STAGE = 8 + HALF;
-  localparam int FILTERED_STAGE = 18 + HALF;
-  localparam int SLOT_STAGE = 24 + HALF;
+  localparam int FILTERED_STAGE = 19 + HALF;
+  localparam int SLOT_STAGE = 25 + HALF;
   localparam int REQUEST_STAGE = SLOT_STAGE - HISTORY_LEAD;
-  localparam int FLY_GAIN_STAGE = 8 + HALF;
-  localparam int EPS_STAGE = 9 + HALF;
+  localparam int FLY_GAIN_STAGE = 9 + HALF;
+  localparam int EPS_STAGE = 10 + HALF;
 
   typedef struct packed {
     logic        frame_start;

@@ -48,8 +48,8 @@ module flying_test (
   );
 
   // distance of the raw centre from the window mean, and the threshold
-  assign difference_i = $signed({centre_i, 4'd0}) - 19'(mean_i);
-  assign difference_q = $signed({centre_q, 4'd0}) - 19'(mean_q);
+  assign difference_i = 19'($signed({centre_i, 4'd0})) - 19'(mean_i);
+  assign difference_q = 19'($signed({centre_q, 4'd0})) - 19'(mean_q);
   assign scaled_mean = mean_a * fly_gain;
 
   always_ff @(posedge deviation_clock or negedge rst_n) begin

@@ -44,9 +44,10 @@ module frame_timing #(
   localparam int MIN_BLANKING = 8;
   localparam int SLOTS = 7;
 
-  function automatic logic [2:0] slot_back(input logic [2:0] slot, input int distance);
+  // row slot a number of lines back, modulo the seven slots
+  function automatic logic [2:0] slot_back(input logic [2:0] current, input int distance);
     int position;
-    position = (int'(slot) + SLOTS - (distance % SLOTS)) % SLOTS;
+    position = (int'(current) + SLOTS - (distance % SLOTS)) % SLOTS;
     return 3'(position);
   endfunction
 
@@ -150,7 +151,10 @@ module frame_timing #(
     end
   end
 
-  // line timer
+  // line timer: armed at the start of line 171 for one line period, or
+  // fired at once by a subframe cut short. A line of the next subframe that
+  // reads the centre row ends it, which only happens when that subframe's
+  // line period is shorter than the measured one.
   logic       arm_full;
   logic       abort;
   logic       fire_due;
@@ -167,6 +171,7 @@ module frame_timing #(
   assign abort = new_line & (row_now >= 8'(HALF));
   assign fire_due = timer_active & (timer_lines != 2'd0) & (timer_count == timer_period);
   assign fire = cut | (fire_due & !abort & !arm_full);
+  // line 171 is judged short or long at the next line start or the first timer line
   assign judge_timer = timer_judge & (subframe_begin | line_overflow | fire);
 
   assign cut_lines = line_index + 8'd1;
@@ -189,6 +194,7 @@ module frame_timing #(
 
   assign input_centre = pixel_kept & (row_now >= 8'(HALF));
   assign timer_event = fire | (timer_running & !abort);
+  // both want the centre row only after a short line; the input line keeps it
   assign timer_centre = timer_event & !input_centre;
   assign timer_event_column = fire ? 8'd0 : timer_column;
   assign timer_event_row = fire ? fire_row : timer_row;
@@ -341,6 +347,11 @@ module frame_timing #(
         end
       end
     end
+  end
+
+  always_comb begin
+    assert (line_index <= 8'(LAST_LINE)) else $error("line index beyond the last line");
+    assert (!timer_running || timer_active) else $error("timer line running outside a timer sequence");
   end
 
   // leaving-row read for the pixel in the input register

@@ -85,6 +85,11 @@ module reciprocal (
     end
   end
 
+  // den never falls below the eps floor, so the divisor keeps its leading one
+  always_comb begin
+    assert (!valid[1] || divisor[10]) else $error("reciprocal divisor is not normalized");
+  end
+
   // radix-4 long division of (2048 - m) * 4096 by m, three digits a stage
   function automatic logic [12:0] divide_step(
     input logic [10:0] partial,

@@ -98,6 +98,12 @@ module row_buffer (
       end
     end
 
+    // the slots of the entering, leaving, centre and timer rows never coincide
+    always_comb begin
+      assert (!(write_enable[side] && read_enable[side] && (write_address == read_address[side])))
+        else $error("row buffer word read and written in the same clock");
+    end
+
     sram_2p_1024x32 u_sram (
       .clk           (clk),
       .write_enable  (write_enable[side]),
