@@ -1,5 +1,5 @@
 module filter_pipeline #(
-  parameter int WINDOW_SIZE = 5
+  parameter int WINDOW_SIZE = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

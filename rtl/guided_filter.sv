@@ -1,5 +1,5 @@
 module guided_filter #(
-  parameter int WINDOW_SIZE = 5
+  parameter int WINDOW_SIZE = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -1,7 +1,7 @@
 module paua_tdn
   import paua_tdn_pkg::*;
 #(
-  parameter int         WINDOW_SIZE = 5,
+  parameter int         WINDOW_SIZE = 3,
   parameter logic [7:0] RING_ADDRESS = 8'h21
 ) (
   input  logic        pix_clk,

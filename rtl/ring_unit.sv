@@ -1,6 +1,6 @@
 module ring_unit #(
   parameter logic [7:0] RING_ADDRESS = 8'h21,
-  parameter int         WINDOW_SIZE = 5
+  parameter int         WINDOW_SIZE = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

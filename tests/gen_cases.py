@@ -12,7 +12,7 @@ sys.path.insert(0, ROOT)
 from model import Config, PixelModel, scene  # noqa: E402
 from model.arith import guided_filter  # noqa: E402
 
-WINDOW_SIZE = 5
+WINDOW_SIZE = 3
 HALF = (WINDOW_SIZE - 1) // 2
 COLUMNS = 224
 LINES = 172
