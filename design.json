@@ -74,7 +74,9 @@
    "+test=config_crossing",
    "+test=depth_step",
    "+test=format",
-   "+test=flat_field"
+   "+test=flat_field",
+   "+test=line_errors",
+   "+test=contrast"
   ]
  },
  "spec": "doc/spec.rst",

@@ -87,8 +87,10 @@ the line period and ``P`` the pipeline depth. The bound is
 ``depth_line_start`` is high on the first word of every output line.
 ``depth_subframe_start`` is high on the first word of line 0 of every
 subframe, and ``depth_frame_start`` in addition on that word when the
-subframe started with a frame mark. Between lines ``depth_valid`` is low
-and ``depth_data`` holds its last value.
+subframe started with a frame mark. Between lines ``depth_valid`` and the
+three marks are low and ``depth_data`` holds its last value. The timer
+lines of a subframe cut short by an early mark start at that mark, so
+their words are not held to the latency bound.
 
 =========  =============  ====================================================
 bits       field          meaning
@@ -125,7 +127,10 @@ except that in a read addressed to it the data bytes are replaced by the
 register's value as they pass. A write addressed to it is applied in the
 cycle after the idle cycle that ends the packet, and only when the packet
 was exactly four bytes long. A run of valid bytes that is shorter or
-longer than four is forwarded but never applied. The node address is the
+longer than four is forwarded but never applied; if it is a read
+addressed to the node, its third and fourth bytes are replaced all the
+same. ``ring_out_data`` is 0 during reset and holds its last value while
+``ring_out_valid`` is low. The node address is the
 parameter ``RING_ADDRESS`` (default ``8'h21``).
 
 A packet that is cut by a reset is therefore lost at every node and never

@@ -30,6 +30,7 @@ Legal input timing:
 
 * at least 8 clocks without ``tap_valid`` between the last pixel of a line
   and the first pixel of the next line of the same subframe;
+* a line period of at most 65,535 clocks;
 * the first line of a subframe starts at least ``(h + 2) * L`` clocks after
   the start of the last line of the previous subframe, where ``L`` is the
   line period, measured between the starts of that subframe's last two
@@ -59,7 +60,9 @@ A line of output is 224 words on consecutive clocks. The latency of each
 word, from the taps of its own pixel entering to the word leaving, is
 ``h * L + h + P`` clocks, where ``P`` is the fixed pipeline depth from the
 window's last pixel entering to the word leaving. The bound is
-``h * L + 40``, so ``P`` must not exceed ``40 - h`` (38 at 5x5). The design
+``h * L + 40``, so ``P`` must not exceed ``40 - h`` (38 at 5x5). The
+timer lines of a subframe cut short by an early mark start at that mark
+and are exempt from the bound. The design
 budget below gives ``P = 32``.
 
 Front end
@@ -461,7 +464,8 @@ acknowledge handshake, and status returns the same way:
 * A pixel-domain reset returns the applied configuration to the defaults
   and sets a needs-data flag, which is synchronized to the ring side. While
   it is set, frame marks are ignored, so no frame runs on defaults that the
-  ring has not sent. The next transfer clears it.
+  ring has not sent. The next transfer clears it, and its configuration is
+  applied as it arrives, because no frame can be running then.
 * Status (the sticky format error, the history valid flags, a count of
   accepted subframes and the applied eps) is sent whenever it changes and
   whenever the ring side needs it after its own reset.

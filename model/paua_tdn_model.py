@@ -159,6 +159,14 @@ class PixelModel:
         self.programmed = config
         self.pending = config
 
+    def flush(self):
+        # the design sends row r once line r + h is in, while the model waits
+        # for the next line start, so an open subframe is emitted up to here
+        sub = self.current
+        if sub is not None and not sub.closed and sub.lines:
+            self._finish_line(sub)
+            self._emit_ready(sub)
+
     def reset(self):
         sub = self.current
         if sub is not None and not sub.closed and sub.lines:

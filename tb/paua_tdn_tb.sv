@@ -42,7 +42,6 @@ module paua_tdn_tb;
   localparam int RUN_NONE = 0;
   localparam int RUN_TAKE = 1;
   localparam int RUN_DROP = 2;
-  localparam int RUN_EITHER = 3;
 
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_STATUS = 7'h10;
@@ -299,7 +298,7 @@ module paua_tdn_tb;
     row = record[79:72];
     mode = record[83:82];
     segment = int'(record[95:88]);
-    period = record[111:96];
+    period = record[127:96];
     alternatives = alternative_count(segment);
 
     // timing
@@ -405,6 +404,9 @@ module paua_tdn_tb;
       check_word(now);
     end else begin
       gap_needed = 1'b0;
+      if (depth_line_start || depth_subframe_start || depth_frame_start)
+        fail($sformatf("marks line/subframe/frame %b%b%b with depth_valid low at step %0d", depth_line_start,
+                       depth_subframe_start, depth_frame_start, now));
       if (hold_known && depth_data != hold_data)
         fail($sformatf("depth_data changed from %08h to %08h with depth_valid low", hold_data, depth_data));
       if (column != 0) begin
@@ -526,6 +528,7 @@ module paua_tdn_tb;
   int          read_expect_segment = 0;
   int unsigned ring_packets = 0;
   int unsigned ring_cycle = 0;
+  logic [7:0]  hold_ring_data = '0;
 
   function automatic logic [15:0] register_mask(input logic [6:0] address);
     case (address)
@@ -564,12 +567,12 @@ module paua_tdn_tb;
   // one rising edge of the node, from the inputs that it sampled
   task automatic ring_model_edge(input logic reset_n, input logic in_valid, input logic [7:0] in_data);
     logic active;
-    logic boundary;
     logic start;
     logic [6:0] address;
 
+    // the node leaves reset on the second edge after the release, so the
+    // third edge samples the first byte that it takes
     active = reset_n && sync_second;
-    boundary = reset_n && !sync_second && sync_first;
     if (!reset_n) begin
       sync_first = 1'b0;
       sync_second = 1'b0;
@@ -581,27 +584,25 @@ module paua_tdn_tb;
     if (apply_pending && active && register_mask(apply_address) != '0)
       registers[apply_address[3:0]] = apply_data & register_mask(apply_address);
     apply_pending = 1'b0;
-    if (!reset_n) registers_to_defaults();
+    if (!reset_n) begin
+      registers_to_defaults();
+      hold_ring_data = '0;
+    end
 
     start = in_valid && !previous_valid;
     expect_valid = 1'b0;
     expect_data = in_data;
     expect_status_byte = 1'b0;
-    // a run that starts on the edge where the synchronizer lets go may be
-    // taken or dropped, so the first forwarded cycle decides, and the rest of
-    // the run must follow whole
     if (in_valid) begin
       if (start) begin
         run_length = 0;
-        if (active) run_state = RUN_TAKE;
-        else if (boundary) run_state = RUN_EITHER;
-        else run_state = RUN_DROP;
+        run_state = active ? RUN_TAKE : RUN_DROP;
       end else if (!active) begin
         run_state = RUN_DROP;
       end
       if (run_length < 4) run_bytes[run_length] = in_data;
       run_length++;
-      if (run_state == RUN_TAKE || run_state == RUN_EITHER) begin
+      if (run_state == RUN_TAKE) begin
         expect_valid = 1'b1;
         if (run_length >= 3 && run_length <= 4 && run_bytes[0] == node_address && !run_bytes[1][7]) begin
           address = run_bytes[1][6:0];
@@ -673,12 +674,14 @@ module paua_tdn_tb;
       else if (output_run != 0) downstream_cut_runs++;
       output_run = 0;
     end
-    if (run_state == RUN_EITHER && expect_valid) begin
-      run_state = ring_out_valid ? RUN_TAKE : RUN_DROP;
-      expect_valid = ring_out_valid;
-      $display("packet starting on the release edge of ring_rst_n: %s", ring_out_valid ? "taken" : "dropped");
+    if (!ring_checking) begin
+      hold_ring_data = ring_out_data;
+      return;
     end
-    if (!ring_checking) return;
+    if (!ring_out_valid && ring_out_data != hold_ring_data)
+      fail($sformatf("ring_out_data %02h with ring_out_valid low, expected %02h held at ring cycle %0d", ring_out_data,
+                     hold_ring_data, ring_cycle));
+    hold_ring_data = ring_out_data;
     if (ring_out_valid != expect_valid) begin
       fail($sformatf("ring_out_valid %b, expected %b at ring cycle %0d", ring_out_valid, expect_valid, ring_cycle));
     end else if (expect_valid) begin

@@ -141,6 +141,10 @@ def check_cells(design, layout, failures):
         if master.isBlock():
             macro_area += area
             continue
+        floating = [iterm.getMTerm().getName() for iterm in inst.getITerms()
+                    if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+        if floating:
+            failures.append(f"supply: {inst.getName()}/{floating[0]} is on no supply net")
         if master.isFiller():
             continue
         cell_area += area
@@ -346,6 +350,59 @@ def check_chains(design, failures):
     return lengths
 
 
+def downstream(net):
+    """The instance pins that a net reaches, past buffers."""
+    reached = []
+    pending = [net]
+    while pending:
+        for iterm in pending.pop().getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().getName().startswith("sg13g2_buf_"):
+                pending.append(inst.findITerm("X").getNet())
+            else:
+                reached.append(iterm)
+    return reached
+
+
+def check_lanes(design, failures):
+    macros = [inst for inst in design.block.getInsts() if inst.getMaster().isBlock()]
+    serves = {}
+    for macro in macros:
+        for iterm in macro.getITerms():
+            if iterm.getNet() is None or iterm.getSigType() != "SIGNAL" or iterm.getMTerm().getName().endswith("CLK"):
+                continue
+            if iterm.isOutputSignal():
+                registers = [load.getInst() for load in downstream(iterm.getNet())
+                             if load.getInst().getMaster().isSequential() and not load.getInst().getMaster().isBlock()]
+            else:
+                source = upstream(iterm.getNet())
+                registers = [] if source is None or isinstance(source, odb.dbBTerm) else [source.getInst()]
+                registers = [inst for inst in registers if inst.getMaster().isSequential()]
+            for inst in registers:
+                serves.setdefault(inst.getName(), (inst, set()))[1].add(macro.getName())
+    outside = {}
+    for inst, owners in serves.values():
+        if len(owners) != 1:
+            continue
+        macro = design.block.findInst(next(iter(owners)))
+        box = design.box(macro.getBBox())
+        cell = design.box(inst.getBBox())
+        if macro.getOrient() == "MX":
+            inside = box[3] <= cell[1] and cell[3] <= box[3] + BANK_LANE
+        else:
+            inside = box[1] - BANK_LANE <= cell[1] and cell[3] <= box[1]
+        inside = inside and box[0] - BANK_GAP / 2 <= cell[0] and cell[2] <= box[2] + BANK_GAP / 2
+        if not inside:
+            outside.setdefault(macro.getName(), []).append(inst)
+    for name, registers in sorted(outside.items()):
+        cell = design.box(registers[0].getBBox())
+        failures.append(f"lanes: {len(registers)} interface registers of {name} lie outside its "
+                        f"{BANK_LANE:.0f}-um pin-edge lane, such as {registers[0].getName()} at ({cell[0]:.2f}, {cell[1]:.2f})")
+    return sum(1 for _, owners in serves.values() if len(owners) == 1)
+
+
 def check(path):
     design = Design(path)
     failures = []
@@ -355,10 +412,11 @@ def check(path):
     utilization, placed = check_cells(design, layout, failures)
     check_pins(design, layout, failures)
     check_layers(design, failures)
+    registers = check_lanes(design, failures)
     lengths = check_chains(design, failures)
     x0, y0, x1, y1 = design.core
     summary = (f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, utilization {100 * utilization:.1f}%, "
-               f"{placed} placed cells, chains {lengths}")
+               f"{placed} placed cells, {registers} lane registers, chains {lengths}")
     return failures, summary
 
 
@@ -403,6 +461,22 @@ def crowd_macro(design):
     cell.setLocation(box.xMax() + 1000, box.yMin() + 100000)
 
 
+def stray_register(design):
+    bank = design.macros(HISTORY)[0]
+    sources = [upstream(iterm.getNet()) for iterm in bank.getITerms()
+               if iterm.getNet() is not None and iterm.getMTerm().getName().startswith("A_ADDR")]
+    register = next(source.getInst() for source in sources
+                    if source is not None and not isinstance(source, odb.dbBTerm))
+    x0, y0, x1, y1 = design.block.getCoreArea().xMin(), design.block.getCoreArea().yMin(), \
+        design.block.getCoreArea().xMax(), design.block.getCoreArea().yMax()
+    register.setLocation((x0 + x1) // 2, (y0 + y1) // 2)
+
+
+def float_supply(design):
+    cell = next(inst for inst in design.block.getInsts() if inst.getMaster().getName().startswith("sg13g2_nand2_"))
+    next(iterm for iterm in cell.getITerms() if iterm.getSigType() == "POWER").disconnect()
+
+
 def break_chain(design):
     flop = next(inst for inst in design.block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf"))
     flop.findITerm("SCD").disconnect()
@@ -417,7 +491,8 @@ def self_test(path):
         return 1
     bad = 0
     for change, expected in ((flip_bank, "macros:"), (move_pin, "pins: depth_data[0]"),
-                             (crowd_macro, "keep-outs:"), (break_chain, "scan:")):
+                             (crowd_macro, "keep-outs:"), (stray_register, "lanes:"),
+                             (float_supply, "supply:"), (break_chain, "scan:")):
         caught = [failure for failure in mutate(path, change) if failure.startswith(expected)]
         if caught:
             print(f"check_floorplan: {change.__name__} caught: {caught[0]}")

@@ -158,9 +158,11 @@ class Case:
                 model.set_config(event[1])
             self.events.remove(event)
 
-    def line(self, taps, frame=False, subframe=False, mark=True, reset_at=None, reset_clocks=0, during_reset=None):
-        count = COLUMNS
-        rows = [tuple(int(v) for v in taps[c]) for c in range(count)]
+    def line(self, taps, frame=False, subframe=False, mark=True, reset_at=None, reset_clocks=0, during_reset=None,
+             extra=0):
+        # extra pixels past column 223 repeat the line from its start
+        count = COLUMNS + extra
+        rows = [tuple(int(v) for v in taps[c % COLUMNS]) for c in range(count)]
         split = count if reset_at is None else reset_at
         self._line_command(rows[:split], frame, subframe, mark)
         for c in range(split):
@@ -226,10 +228,10 @@ class Case:
         self.markers.append(len(self.model.outputs))
         self.config_ready = None
 
-    def pixel_reset_release(self):
+    def pixel_reset_release(self, ring_held=False):
         self.pixel.append((PIXEL_RESET << 60) | 1)
         self.pixel_in_reset = False
-        self.config_ready = self.step + TRANSFER_STEPS
+        self.config_ready = None if ring_held else self.step + TRANSFER_STEPS
 
         # the ring side answers the needs-data flag with its current registers
         self.events = []
@@ -240,9 +242,10 @@ class Case:
         self.pixel.append((PIXEL_CHECK << 60) | 1)
 
     def subframe(self, taps, frame=False, mark=True, lines=LINES, gaps=None, read_row=None, truth=False,
-                 reset_at=None, reset_clocks=0, hooks=None, during_reset=None):
+                 reset_at=None, reset_clocks=0, hooks=None, during_reset=None, long_rows=None):
         gaps = gaps or {}
         hooks = hooks or {}
+        long_rows = long_rows or {}
         index = None
         for row in range(lines):
             if row > 0:
@@ -251,7 +254,7 @@ class Case:
             if reset_at is not None and reset_at[0] == row:
                 at = reset_at[1]
             self.line(taps[row], frame=frame and row == 0, subframe=mark and row == 0, reset_at=at,
-                      reset_clocks=reset_clocks, during_reset=during_reset)
+                      reset_clocks=reset_clocks, during_reset=during_reset, extra=long_rows.get(row, 0))
             if row == 0:
                 current = self.model.current
                 if current is not None and self.line_starts.get((current.index, 0)) == self.step - COLUMNS:
@@ -341,6 +344,10 @@ class Case:
             self.ring_released_at = self.ring_time
             self._transfer(config_from(self.registers))
 
+            # a pixel side that came out of reset meanwhile gets the defaults
+            if not self.pixel_in_reset and self.config_ready is None:
+                self.config_ready = int(self.ring_time) + TRANSFER_STEPS
+
     # alternatives at a frame mark
 
     def fork(self, configs, group=0):
@@ -411,13 +418,8 @@ class Case:
     def finish(self):
         if self.closing:
             raise CaseError(f"{self.name}: alternatives still open at the end")
-        # the design sends row r once line r + h is in; the model waits for
-        # the next line start, so a subframe left open is flushed here
         for model in self.models:
-            current = model.current
-            if current is not None and not current.closed and current.lines:
-                model._finish_line(current)
-                model._emit_ready(current)
+            model.flush()
         self.idle(3 * PERIOD)
         self.idle_until(max(self.step, int(self.ring_time) + 64))
         self.pixel.append(PIXEL_END << 60)
@@ -713,9 +715,32 @@ def case_pix_reset():
     # first frame after the reset: f0 all invalid, programmed values in force
     first, _ = stream(case, taps[4:6])
     case.expect_subframe(first, invalid=True)
+
+    # no configuration arrives while the ring domain is held in reset, and a
+    # frame after a pixel reset is ignored until the ring sends its defaults
+    case.vblank()
+    case.ring_reset_raw(0)
+    case.ring_idle(4)
+    case.pixel_reset_assert()
+    case.idle(40)
+    case.pixel_reset_release(ring_held=True)
+    case.idle(200)
+    case.subframe(taps[4], frame=True, lines=6)
+    case.idle(PERIOD)
+    case.ring_reset_raw(1)
+    case.idle_until(case.config_ready + 2 * PERIOD)
+    case.ring_read(STATUS)
+    case.ring_read(APPLIED_EPS)
+    case.ring_read(0x04)
+    case.idle_until(int(case.ring_time) + 64)
+    case.subframe(taps[4], frame=True, lines=6)
+    case.vblank()
+    case.subframe(taps[5], lines=6)
     case.finish()
     case.notes.append("Pixel reset at line 90, column 100 of a frame; a frame mark on the first clock after a second")
     case.notes.append("reset is ignored; the next frame runs on the programmed values, its first subframe invalid.")
+    case.notes.append("A third pixel reset comes while the ring domain is in reset, and a frame is ignored until the")
+    case.notes.append("ring has been released and its defaults have arrived.")
     return case
 
 
@@ -822,6 +847,12 @@ def case_registers():
         case.ring_raw(run + [None])
         case.ring_read(0x04)
 
+    # reads that are not four bytes still have their third and fourth bytes replaced
+    for run in ([NODE, 0x04], [NODE, 0x04, 0x99], [NODE, 0x00, 0x99, 0x66, 0x3C], [NODE, 0x05, 0x99, 0x66, 0x3C, 0xC3],
+                [0x20, 0x04, 0x99]):
+        case.ring_raw(run + [None])
+        case.ring_read(0x04)
+
     # a read just after a write sees the new value
     case.ring_write(0x04, 0x1234)
     case.ring_read(0x04)
@@ -832,8 +863,16 @@ def case_registers():
     case.settle()
     taps = still_scene(1, seed=11)
     case.subframe(taps[0], frame=True, lines=8, read_row=6)
+
+    # status is sent again after a ring reset with the pixel domain quiet
+    case.idle(3 * PERIOD)
+    case.ring_reset(3)
+    case.idle_until(int(case.ring_time) + 400)
+    case.ring_read(STATUS)
+    case.ring_read(APPLIED_EPS)
     case.finish()
-    case.notes.append("Register defaults, read and write of every register, other nodes and runs of other lengths.")
+    case.notes.append("Register defaults, read and write of every register, other nodes and runs of other lengths,")
+    case.notes.append("and status read again after a ring reset while the pixel domain is quiet.")
     return case
 
 
@@ -1033,6 +1072,99 @@ def case_format():
     return case
 
 
+def case_line_errors():
+    case = Case("line_errors")
+    case.power_up(PROGRAMMED)
+    taps = still_scene(4, seed=19)
+
+    # after an odd gap under 8 clocks the last history writes of a line wait
+    # a clock for the reads of the next, and the next f1 subframe reads those
+    # words back with its own history valid
+    case.subframe(taps[0], frame=True, lines=4)
+    case.vblank()
+    case.subframe(taps[1], read_row=80)
+    for row, gap, even, odd in ((10, 5, 2, 3), (30, 7, 0, 1)):
+        case.vblank()
+        case.subframe(taps[even], frame=True, lines=row + 4, gaps={row: gap}, read_row=row + 2)
+        case.vblank()
+        case.subframe(taps[odd], read_row=80)
+
+    # long lines, each in a frame of one f0 subframe with the f1 history valid
+    case.vblank()
+    case.subframe(taps[2], frame=True, lines=104, read_row=80, long_rows={100: 9})
+    case.vblank()
+    case.subframe(taps[0], frame=True, read_row=80, long_rows={LINES - 1: 3})
+    case.vblank()
+    case.subframe(taps[2], frame=True, read_row=80, long_rows={LINES - 1: 3})
+
+    # the next subframe comes before the timer line, so it judges the long line
+    case.idle(4)
+    case.subframe(taps[3], lines=4)
+    case.vblank()
+    case.finish()
+    case.notes.append("Horizontal blanking of 5 and 7 clocks in two cut f0 subframes, each followed by a full f1")
+    case.notes.append("subframe that reads back the history written around the short gap. Long lines at line 100 and")
+    case.notes.append("at the last line in one-subframe frames with valid depth, the last of them followed 4 clocks")
+    case.notes.append("later by the next subframe.")
+    return case
+
+
+def contrast_scene(count, seed):
+    # amplitude flips between two levels pixel by pixel, with a spread that
+    # grows band by band, so den takes every normalization shift from 3 to 20
+    # eight rows repeat to keep the stored taps small
+    rng = np.random.default_rng(seed)
+    bands = 16
+    width = COLUMNS // bands
+    spread = np.concatenate(([0.0], np.geomspace(2.0, 2000.0, bands - 2), [0.0]))
+    sign = np.tile(rng.choice((-1.0, 1.0), (8, COLUMNS)), (LINES // 8 + 1, 1))[:LINES]
+    level = np.clip(1024.0 + sign * np.repeat(spread / 2, width)[None, :], 0.0, 2047.0)
+    depth = scene.flat_field(3.0)
+    subframes = []
+    for index in range(count):
+        taps = scene.subframe_taps(depth, level, index % 2, 2048.0, 2.0, seed * 31 + index)
+        taps = np.tile(taps[:8], (LINES // 8 + 1, 1, 1))[:LINES]
+
+        # the last band swings between full scale and zero
+        last = slice(COLUMNS - width, COLUMNS)
+        high = sign[:, last] > 0
+        taps[:, last, 0] = np.where(high, 4095, 2048)
+        taps[:, last, 1] = np.where(high, 4095 if index % 2 else 0, 2048)
+        taps[:, last, 2] = np.where(high, 0, 2048)
+        taps[:, last, 3] = np.where(high, 0 if index % 2 else 4095, 2048)
+        subframes.append(taps)
+    return subframes
+
+
+def normalization_shifts(taps, eps):
+    # rows 1 to 8 hold every window of the repeating rows
+    i, q = taps[..., 0] - taps[..., 2], taps[..., 1] - taps[..., 3]
+    shifts = set()
+    for row in range(1, 9):
+        for column in range(HALF, COLUMNS - HALF):
+            rows = slice(row - HALF, row + HALF + 1)
+            columns = slice(column - HALF, column + HALF + 1)
+            result = guided_filter(i[rows, columns].tolist(), q[rows, columns].tolist(), int(i[row, column]),
+                                   int(q[row, column]), eps, WINDOW_SIZE)
+            shifts.add(result["z"])
+    return shifts
+
+
+def case_contrast():
+    case = Case("contrast")
+    case.power_up({0x04: 0x0010})
+    subframes = contrast_scene(2, seed=23)
+    for taps in subframes:
+        missing = set(range(3, 21)) - normalization_shifts(taps, 0x0010)
+        if missing:
+            raise CaseError(f"contrast: normalization shifts {sorted(missing)} never occur")
+    stream(case, subframes)
+    case.finish()
+    case.notes.append("Amplitude contrast swept from flat to full scale at eps 16, so the reciprocal sees every")
+    case.notes.append("normalization shift from 3 to 20.")
+    return case
+
+
 def flat_band(depth, frequency, scale, amplitudes):
     # I and Q of the true phase, scaled until the amplitude is one of the wanted odd values
     turns = (4, 3)[frequency] * depth / scene.RANGE
@@ -1084,6 +1216,8 @@ CASES = {
     "depth_step": case_depth_step,
     "format": case_format,
     "flat_field": case_flat_field,
+    "line_errors": case_line_errors,
+    "contrast": case_contrast,
 }
 
 

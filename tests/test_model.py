@@ -130,11 +130,11 @@ def test_guided_filter_intermediates():
 
 
 def test_flat_field_odd_amplitude_7x7():
-    # A = 1001 everywhere: the rounded-up 7x7 factor K leaves var at +21, so the
-    # clamp is not needed here and the filtered I/Q equal the window mean exactly
-    result = guided_filter([[1001] * 7] * 7, [[1001] * 7] * 7, 1001, 1001, 16, 7)
-    assert result["var"] == 21
-    assert result["mI"] == result["mQ"] == 1001 << 4
+    # A = 209 everywhere drives var negative at 7x7, so den sits at the floor
+    result = guided_filter([[209] * 7] * 7, [[209] * 7] * 7, 209, 209, 16, 7)
+    assert result["var"] == -1
+    assert result["den"] == 16
+    assert result["mI"] == result["mQ"] == 209 << 4
     assert result["I_filtered"] == result["mI"]
     assert result["Q_filtered"] == result["mQ"]
 
