@@ -24,7 +24,9 @@ frequencies have the ratio 4:3, so depth is unambiguous over the range
 ``R`` of their common divisor (7.495 m at 80 and 60 MHz).
 
 The window size ``W`` is the parameter ``WINDOW_SIZE`` (3, 5 or 7). In
-what follows ``h = (W - 1) / 2`` and ``N = W * W``.
+what follows ``h = (W - 1) / 2`` and ``N = W * W``. The block is built at
+3x3, the size whose trial synthesis came nearest the planned 32,000 cells
+(the counts are in the run records).
 
 Legal input timing:
 
@@ -63,7 +65,7 @@ window's last pixel entering to the word leaving. The bound is
 ``h * L + 40``, so ``P`` must not exceed ``40 - h`` (38 at 5x5). The
 timer lines of a subframe cut short by an early mark start at that mark
 and are exempt from the bound. The design
-budget below gives ``P = 32``.
+budget below gives ``P = 29``.
 
 Front end
 ---------
@@ -360,8 +362,8 @@ words are not specified.
 Latency budget
 --------------
 
-Counted from the window's last pixel at the tap ports to the depth word at
-the depth ports:
+Counted in register stages from the window's last pixel at the tap ports
+to the depth word at the depth ports:
 
 =========================================  ======  ==========
 step                                       clocks  cumulative
@@ -370,17 +372,21 @@ input register and front end               3       3
 row and column macro read, column update   4       7
 horizontal window sum                      1       8
 means                                      2       10
-variance, covariance and eps               2       12
+products of the means                      1       11
+variance, covariance and denominator       1       12
 reciprocal                                 3       15
-gain and filtered I/Q                      4       19
+gain product, shift and saturation         2       17
+gain times amplitude offset, filtered I/Q  2       19
 arctangent                                 6       25
-blend, residual check                      3       28
-unwrap and output register                 4       32
+blend and consistency check                2       27
+unwrap and output register                 3       30
 =========================================  ======  ==========
 
-With ``P = 32`` the margin to the bound is ``40 - h - P``: 6 clocks at
-5x5 and 5 at 7x7. The history read is issued early enough that its data
-meets the blend.
+The word leaves on the clock edge after its last register stage, so the
+workload measures ``P = 29`` clocks between the window's last pixel at the
+tap ports and its word at the depth ports. The margin to the bound is
+``40 - h - P``: 10 clocks at 3x3 and 8 at 7x7. The history read is
+requested 6 clocks ahead of the blend, while the arctangent runs.
 
 Memories
 --------

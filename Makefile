@@ -1,0 +1,122 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+WORK_HOME ?= $(CURDIR)/build/flow
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/paua_tdn/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) NUM_CORES=$(THREADS)
+STAMPS = build/stamps
+SIGNOFF = signoff run signoff/paua_tdn.toml
+
+RTL = $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS = constraints/paua_tdn.sdc
+FLOW_SCRIPTS = flow/config.mk flow/outline.mk $(filter-out flow/placed_image.tcl,$(sort $(wildcard flow/*.tcl flow/*.py)))
+TOOLS = $(shell command -v yosys openroad)
+
+.PHONY: all synth outline floorplan place image cts grt route gds signoff timing
+.PHONY: ci test-model bench xcheck check-floorplan early function layout FORCE
+
+all: place
+
+# a stage is redone when the content of its inputs changes, not their dates, so a fresh
+# checkout reuses results kept under build/
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sha: $(RTL) $(CONSTRAINTS) flow/config.mk $(TOOLS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/floorplan.sha: $(CONSTRAINTS) $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+
+# synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# the outline is sized once from the synthesized area and then kept in flow/outline.mk
+outline: $(RESULTS)/1_synth.odb
+	openroad -python -exit -no_splash flow/floorplan.py outline $< flow/outline.mk
+
+# floorplan, scan insertion, power grid and placement
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) clean_place
+	$(ORFS) place
+
+# layout picture for the documents
+image: doc/images/placed.png
+
+doc/images/placed.png: $(RESULTS)/3_place.odb flow/placed_image.tcl
+	mkdir -p doc/images
+	PLACED_ODB=$< PLACED_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/placed_image.tcl
+
+# clock tree, routing and GDS with the stock steps and the hooks in flow/
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) cts
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) route
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) finish
+
+# complete sign-off, outside CI
+signoff: gds
+	$(SIGNOFF) -j $(THREADS)
+
+# checks that CI runs on every landing
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+bench:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+xcheck:
+	bash tests/xcheck.sh
+
+check-floorplan: $(RESULTS)/3_place.odb
+	./tests/check_floorplan.py $<
+	./tests/check_floorplan.py --self-test $<
+
+early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) --early $< -j $(THREADS) --out build/signoff/early
+
+function: test-model xcheck bench
+
+layout: check-floorplan early
+
+ci:
+	$(MAKE) --no-print-directory -j 2 function place
+	$(MAKE) --no-print-directory layout
+
+# timing triage of the newest database, in both sign-off modes
+timing:
+	mkdir -p build/reports
+	for mode in func shift; do \
+	  TIMING_ODB=$(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb))) TIMING_MODE=$$mode \
+	    openroad -exit -no_splash -threads $(THREADS) flow/report_timing.tcl > build/reports/timing_$$mode.txt; \
+	  head -2 build/reports/timing_$$mode.txt; \
+	done

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one flow or sign-off run that decided something. The commit is
+that of the sources the run read; the records below give cause and fix.
+Timing is at the slow corner in the ``func`` mode unless stated, with 5%
+OCV and 0.35 ns setup uncertainty; hold is at the corner named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synthesis at 3x3, 5x5 and 7x7
+     - between 1e2ab3d and 871a3f7
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 45,504, 45,846 and 47,199 logic cells
+     - :doc:`window_size`
+   * - first placement, 5x5
+     - between 1e2ab3d and 871a3f7
+     - global placement
+     - -7.84 (-2.00 in the core)
+     - -33.9
+     - not read
+     - not run
+     - not run
+     - 0.717 mm2 logic
+     - :doc:`placement`
+   * - placement, 3x3, lane registers
+     - 41e0820 (flow 11be82f)
+     - detailed placement
+     - +0.003
+     - 0
+     - -0.711 (slow), -0.296 (fast)
+     - not run
+     - not run
+     - 0.882 mm2 placed cells, 55.3%
+     - :doc:`placement`
