@@ -17,6 +17,7 @@ PAIR_LANE = 120.0
 CORRIDOR = 130.0
 KEEP_OUT = 10.0
 ROW_HEIGHT = 3.78
+MANUFACTURING_GRID = 5
 PIXEL_CHAINS = 8
 CHAIN_SPREAD = 0.01
 
@@ -67,6 +68,17 @@ def check_macros(design, failures):
     for inst in banks + rows + columns:
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             failures.append(f"macros: {inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+
+    # legal macros: inside the core, on the manufacturing grid, apart from each other
+    placed = [(inst, design.box(inst.getBBox())) for inst in banks + rows + columns]
+    for index, (inst, box) in enumerate(placed):
+        if box[0] < x0 or box[1] < y0 or box[2] > x1 or box[3] > y1:
+            failures.append(f"macros: {inst.getName()} lies outside the core")
+        if any(round(value * design.units) % MANUFACTURING_GRID for value in box[:2]):
+            failures.append(f"macros: {inst.getName()} is off the manufacturing grid")
+        for other, other_box in placed[index + 1:]:
+            if overlaps(box, other_box):
+                failures.append(f"macros: {inst.getName()} overlaps {other.getName()}")
 
     # history banks in two rows along the north and south core edges, pin edges facing the channel
     north = [inst for inst in banks if near(design.box(inst.getBBox())[3], y1)]
@@ -472,6 +484,15 @@ def stray_register(design):
     register.setLocation((x0 + x1) // 2, (y0 + y1) // 2)
 
 
+def overlap_macro(design):
+    upper, lower = design.macros(COLUMN)[-1], design.macros(COLUMN)[0]
+    status = upper.getPlacementStatus()
+    box = lower.getBBox()
+    upper.setPlacementStatus("PLACED")
+    upper.setLocation(box.xMin(), box.yMin() + 2000)
+    upper.setPlacementStatus(status)
+
+
 def float_supply(design):
     cell = next(inst for inst in design.block.getInsts() if inst.getMaster().getName().startswith("sg13g2_nand2_"))
     next(iterm for iterm in cell.getITerms() if iterm.getSigType() == "POWER").disconnect()
@@ -491,7 +512,7 @@ def self_test(path):
         return 1
     bad = 0
     for change, expected in ((flip_bank, "macros:"), (move_pin, "pins: depth_data[0]"),
-                             (crowd_macro, "keep-outs:"), (stray_register, "lanes:"),
+                             (crowd_macro, "keep-outs:"), (stray_register, "lanes:"), (overlap_macro, "macros:"),
                              (float_supply, "supply:"), (break_chain, "scan:")):
         caught = [failure for failure in mutate(path, change) if failure.startswith(expected)]
         if caught:

@@ -1,0 +1,125 @@
+Verification
+============
+
+The block is verified against a bit-exact reference model written from
+the specification before the RTL. The model (``model/``) generates the
+stimulus and the expected output of every testbench run
+(``tests/gen_cases.py`` writes them to ``tests/cases/``). The
+self-checking testbench (``tb/paua_tdn_tb.sv``) was written from the
+specification by another author than the RTL's. It compares every depth
+word and its marks with the model, checks the latency of every word, and
+acts as the ring master with its own model of the ring node.
+
+Testbench runs
+--------------
+
+Each run is one entry of the bench's plusargs in ``design.json``, and
+sign-off runs all of them on the RTL and on the gate netlists.
+
+===================  ===========================================================
+run                  what it checks
+===================  ===========================================================
+``workload``         four subframes at the minimum blanking, with noise, motion
+                     and saturation, after programming the registers; the
+                     sustained rate and the smallest latency margin; the
+                     pixels at all nine history bank ends; the activity for
+                     power
+``pix_reset``        pixel reset alone in mid-line; the first subframe after
+                     it invalid; a frame mark in the first cycle after the
+                     reset ignored until the configuration has arrived; the
+                     programmed values back in force; a pixel reset while the
+                     ring domain is held in reset
+``ring_reset``       ring reset at each of the four byte positions, released
+                     at each; packets on the second and third edge after
+                     release; the depth stream unaffected
+``registers``        defaults, read and write of every register, read-only and
+                     unmapped addresses, other node addresses, runs of other
+                     lengths, status resent after a ring reset
+``config_crossing``  two writes, a frame, a ring reset in mid-frame; a write
+                     swept across the frame mark one clock at a time; ring
+                     resets during a transfer
+``depth_step``       a patch stepping between 3.37 m and 7.00 m before either
+                     frequency, with and without motion; every valid word
+                     without the motion flag within 0.03 m of the old or the
+                     new depth
+``format``           first subframe after a reset cut at line 100; a subframe
+                     starting one line period after the previous one, then a
+                     legal one; short horizontal blanking; missing and early
+                     subframe marks; the sticky status and its clear
+``flat_field``       flat bands of odd amplitude at the eps floor, where the
+                     variance clamp acts
+``line_errors``      horizontal blanking of 5 and 7 clocks, which makes a
+                     history read and write meet across a line boundary; long
+                     lines at lines 100 and 171
+``contrast``         amplitude contrast at eps 16, so that the reciprocal sees
+                     every normalization shift from 3 to 20
+===================  ===========================================================
+
+The RTL also asserts that at most one history bank is enabled in any
+clock, that at most one history write waits, and that every odd slot
+follows its even slot. A failed assertion fails the run.
+
+``tests/xcheck.sh`` simulates the RTL in Icarus with four-state values
+from power-up through both resets and checks that no control output is
+unknown afterwards. It fails when an input is driven unknown
+(``--x-input``).
+
+Results
+-------
+
+From ``signoff run signoff/paua_tdn.toml --only
+lock,design,bench,coverage,mutants`` on commit 089a6fd:
+
+=================================  ==========  ==============
+item                               result      bar
+=================================  ==========  ==============
+bench, ten runs                    pass        every run
+sustained rate                     1.0         at least 1.0
+smallest latency margin            10 clocks   at least 0
+line coverage                      100%        90%
+branch coverage                    99.1%       90%
+mutants over all modules           26 of 30    26 of 30
+mutants in control logic           15 of 20    14 of 20
+=================================  ==========  ==============
+
+Gate-level simulation, equivalence and the other sign-off checks have not
+been run yet.
+
+Surviving mutants
+-----------------
+
+Each survivor was read, and none changes anything that the specification
+fixes at the ports:
+
+* Four registers without their reset (in the reciprocal, the CORDIC, the
+  filter pipeline's tag and the temporal unit's result valid) are loaded
+  whenever their stage becomes valid and are used only behind that valid.
+* ``needs_status`` inverted, and the status sender's pending flag stuck,
+  both make the pixel domain send its status continuously with correct
+  values.
+* The configuration sender ignoring the synchronized acknowledge changes
+  only when a transfer completes, which the specification leaves free.
+* ``timer_active`` cleared during a timer line has no effect at 3x3, where
+  a subframe has a single timer line.
+* The leading-zero constant for a denominator whose top bit is bit 3
+  cannot act, because the eps floor keeps the denominator at 16 or more.
+
+Known weaknesses
+----------------
+
+These were found by reading or by scratch probes and are not covered by a
+committed test:
+
+* The timer lines of a subframe can be cut off when the next subframe has a
+  shorter line period and starts within the vertical blanking. Those lines
+  are flagged, but their remaining words and the subframe's end are lost,
+  which the model does not show.
+* After a line with fewer than 224 pixels followed by zero blanking, a
+  centre-row read can meet another on one row macro, and a word of a
+  flagged line is missing.
+* An even pixel without its odd neighbour at the end of a short line is
+  written with the odd half as read; the specification does not cover it.
+* The 7x7 case of the variance clamp is tested on the model only, because
+  the block is built at 3x3.
+* The crossings were simulated with random wire delays up to the
+  one-period bound, but metastability was not modelled.

@@ -52,7 +52,9 @@ Closed:
 - RTL of all six units (`rtl/`), window size 3x3, chosen by trial
   synthesis;
 - self-checking testbench (`tb/`) with ten runs, every review finding
-  covered; `signoff run --only lock,design,bench,coverage,mutants` passes;
+  covered; `signoff run --only lock,design,bench,coverage,mutants` passes
+  (`doc/verification.rst` lists the runs, the surviving mutants and the
+  known weaknesses);
 - four-state simulation after reset (`tests/xcheck.sh`);
 - constraints for `func` and `shift` (`constraints/paua_tdn.sdc`), the flow
   through global placement, the floorplan and scan checks, and the early
@@ -67,7 +69,9 @@ Open:
   netlist, SDC) for both revisions;
 - RTL freeze and the final outline;
 - the cell count is 42% above the planned 32,000 (the arithmetic that the
-  specification fixes needs 14 multipliers and a 12-step CORDIC);
+  specification fixes needs 14 multipliers and a 12-step CORDIC); the
+  specification's size limit of 64,000 cells is twice the requirements'
+  plan, which `signoff/pending` records;
 - the Metal5 straps over the channel that the plan asks for are left out
   (see `doc/floorplan.rst`);
 - CI takes about 40 minutes, above the 20-minute aim, because synthesis and
