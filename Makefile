@@ -2,7 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 WORK_HOME ?= $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/paua_tdn/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# the flow's own steps run one at a time, even when make ci runs the checks beside them
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) NUM_CORES=$(THREADS)
 STAMPS = build/stamps
 SIGNOFF = signoff run signoff/paua_tdn.toml
@@ -120,3 +121,13 @@ timing:
 	    openroad -exit -no_splash -threads $(THREADS) flow/report_timing.tcl > build/reports/timing_$$mode.txt; \
 	  head -2 build/reports/timing_$$mode.txt; \
 	done
+
+# clock insertion delay and skew of the newest database after the tree
+# CLOCK_BREAK=1 takes one flop off its clock net, and the report must then fail
+.PHONY: clock-report
+CLOCK_ODB ?= $(lastword $(sort $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)))
+
+clock-report:
+	mkdir -p build/clock
+	CLOCK_ODB=$(CLOCK_ODB) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(THREADS) flow/clock_report.tcl \
+	  > build/clock/report.txt; status=$$?; cat build/clock/report.txt; exit $$status
