@@ -49,3 +49,13 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - not run
      - 0.882 mm2 placed cells, 55.3%
      - :doc:`placement`
+   * - clock tree, stock builder
+     - 41e0820 (flow 11be82f)
+     - clock tree and hold repair
+     - pix_clk insertion 4.638, skew 1.343 (limits 3.0 and 0.6)
+     - -
+     - 3,356 hold buffers inserted
+     - not run
+     - not run
+     - 2,376 clock buffers
+     - :doc:`clock_tree_stock`

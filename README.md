@@ -32,8 +32,8 @@ records. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 | hold, slow and fast corners | no violation | -0.71 ns (slow), -0.30 ns (fast) on SRAM inputs before the clock tree and hold repair | placement, 41e0820 |
 | throughput | 1 pixel per clock | 1.0 (`bench_pixels_per_clock`) | bench `workload`, 089a6fd |
 | depth latency | within h line periods + 40 clocks | 10 clocks of margin (`bench_latency_margin_clocks`) | bench `workload`, 089a6fd |
-| clock insertion delay | at most 3.0 ns | not measured yet | - |
-| clock skew | at most 0.6 ns | not measured yet | - |
+| clock insertion delay | at most 3.0 ns | 4.638 ns with the stock tree builder, placement parasitics (`make clock-report`); the scripted trunk is not built yet | clock tree, 41e0820 |
+| clock skew | at most 0.6 ns | 1.343 ns, same run | clock tree, 41e0820 |
 | port budgets | taps 4.0 ns, depth 4.6 ns, ring 16 ns | in the SDC; early sign-off `sdc` and `constrained` pass | early sign-off, 11be82f |
 | outline | about 3:2 at 54% starting utilization | 4,294.08 x 2,827.44 um core (1.52), 53.9% | placement, 41e0820 |
 | pin edges and layers | taps west, depth east, ring north; signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` | placement, 41e0820 |
@@ -61,10 +61,11 @@ Closed:
   sign-off of the placed design.
 
 Open:
-- clock tree as planned (scripted trunk), hold repair on about 900 SRAM
+- clock tree as planned (scripted trunk): the stock tree misses both the
+  insertion delay and the skew limit (`runs/clock_tree_stock.rst`); hold
+  repair on about 900 SRAM
   inputs, routing, GDS and a complete `signoff run`; the own scripts for
-  scan-chain shift simulation, insertion delay and skew, and IR drop
-  sources;
+  scan-chain shift simulation and IR drop sources;
 - the south-pin ECO revision and the hand-off views (LEF, Liberty, SPEF,
   netlist, SDC) for both revisions;
 - RTL freeze and the final outline;
