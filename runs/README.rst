@@ -59,3 +59,13 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - not run
      - 2,376 clock buffers
      - :doc:`clock_tree_stock`
+   * - first global route
+     - 41e0820 (flow 11be82f)
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 497 edges after 25 extra iterations, not converging
+     - not run
+     - -
+     - :doc:`global_route_first`

@@ -61,6 +61,10 @@ Closed:
   sign-off of the placed design.
 
 Open:
+- global routing: the first attempt did not converge (497 overflowed
+  edges), because the upper pair of column-statistics macros blocks the
+  vertical wires between their lane and the guided filter
+  (`runs/global_route_first.rst`);
 - clock tree as planned (scripted trunk): the stock tree misses both the
   insertion delay and the skew limit (`runs/clock_tree_stock.rst`); hold
   repair on about 900 SRAM
