@@ -79,8 +79,10 @@ Open:
   plan, which `signoff/pending` records;
 - the Metal5 straps over the channel that the plan asks for are left out
   (see `doc/floorplan.rst`);
-- CI takes about 40 minutes, above the 20-minute aim, because synthesis and
-  global placement of the full design take 26 minutes at 8 threads.
+- CI takes about 32 minutes (a clean run of `.ci/run` on this machine),
+  above the 20-minute aim, because synthesis and placement of the full
+  design take 26 minutes at 8 threads and the mutant check 12 minutes
+  beside them.
 
 ## Using the repository
 
