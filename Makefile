@@ -131,3 +131,8 @@ clock-report:
 	mkdir -p build/clock
 	CLOCK_ODB=$(CLOCK_ODB) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(THREADS) flow/clock_report.tcl \
 	  > build/clock/report.txt; status=$$?; cat build/clock/report.txt; exit $$status
+
+# scan shift through every chain of the newest database
+.PHONY: scan-shift
+scan-shift:
+	tests/scan_shift.sh $(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)))

@@ -56,6 +56,12 @@ Closed:
   (`doc/verification.rst` lists the runs, the surviving mutants and the
   known weaknesses);
 - four-state simulation after reset (`tests/xcheck.sh`);
+- scan shift through all nine chains on a flow database
+  (`make scan-shift`): passes on the placed and the clock-tree databases,
+  with chains of 831 or 832 flops on `pix_clk` and 236 on `ring_clk`;
+  its self-test rejects a broken chain, a swap between clocks and a held
+  flop;
+- clock insertion delay and skew report (`make clock-report`);
 - constraints for `func` and `shift` (`constraints/paua_tdn.sdc`), the flow
   through global placement, the floorplan and scan checks, and the early
   sign-off of the placed design.
@@ -69,7 +75,7 @@ Open:
   insertion delay and the skew limit (`runs/clock_tree_stock.rst`); hold
   repair on about 900 SRAM
   inputs, routing, GDS and a complete `signoff run`; the own scripts for
-  scan-chain shift simulation and IR drop sources;
+  IR drop sources;
 - the south-pin ECO revision and the hand-off views (LEF, Liberty, SPEF,
   netlist, SDC) for both revisions;
 - RTL freeze and the final outline;
@@ -98,6 +104,7 @@ sign-off on it.
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone only when the content of its inputs changes |
 | `make outline` | sizes the core from the synthesized area into `flow/outline.mk` |
 | `make timing` | timing of the newest database at both corners, in both modes |
+| `make scan-shift`, `make clock-report` | scan shift through every chain, and clock insertion delay and skew, on the newest database |
 | `make image` | the layout picture |
 | `make cts`, `make route`, `make gds`, `make signoff` | later stages with the stock steps and the hooks in `flow/`; not run yet in the flow of record |
 | `make ci` | the checks that CI runs |
