@@ -107,7 +107,7 @@ early: $(RESULTS)/3_place.odb
 
 function: test-model xcheck bench
 
-layout: check-floorplan early
+layout: check-floorplan scan-shift early
 
 ci:
 	$(MAKE) --no-print-directory -j 2 function place

@@ -96,8 +96,8 @@ Open:
 it. It runs the model's unit tests, the four-state check and
 `signoff run signoff/paua_tdn.toml --only lock,design,bench,coverage,mutants`
 side by side with the flow through global placement, then checks the
-placed design against the floorplan and scan targets and runs the early
-sign-off on it.
+placed design against the floorplan and scan targets, shifts a pattern
+through every scan chain and runs the early sign-off on it.
 
 | target | does |
 |---|---|
