@@ -90,9 +90,10 @@ First review
      - No deliberate lead. Each macro clock hangs on the leaf branch of
        its interface registers, trunk buffers 800 to 1,000 um apart, and
        hold cells are budgeted in the lanes.
-     - clock-tree run with the project's skew and insertion script;
-       signoff setup and hold at slow and fast (first full pass, not run
-       yet)
+     - ``make clock-report`` at the slow corner with 5% derates over
+       every flop and macro clock pin (the stock tree misses, the
+       scripted trunk is not built yet); signoff setup and hold at slow
+       and fast (not run yet)
    * - R7
      - The depth stream carried no subframe mark. After an early subframe
        mark at line 100 the formatter took frequency 1 lines 0 to 71 as

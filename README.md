@@ -16,9 +16,11 @@ the RTL of commit 41e0820: history banks on the north and south edges,
 raw-row and column-statistics macros at the west end of the channel.*
 
 **Status: not signed off.** The RTL, testbench and model are complete and
-pass the function checks. The flow has been taken through global placement
-only; the clock tree, routing, GDS and the complete sign-off run are the
-next work, and so is the south-pin ECO.
+pass the function checks. The flow of record reaches detailed placement.
+A clock tree from the stock builder and a first global route were run and
+missed (see the open items), so the planned clock trunk, a floorplan change
+at the column-statistics macros, routing, GDS and the complete sign-off run
+are the next work, and so is the south-pin ECO.
 
 ## Targets and results
 
