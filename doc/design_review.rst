@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part
-in it and received only the requirements and the plan. They worked
+The plan was reviewed before any design work in independent passes that
+had no part in writing it and received only the requirements and the
+plan. They worked
 concrete cases through it by reading and arithmetic on the kit's
 datasheets, LEF and Liberty; no flow or simulation was run for the review.
 A second review of the plan followed, also by reading alone. Every finding

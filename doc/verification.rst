@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified against a bit-exact reference model written from
+The block is checked against a bit-exact reference model written from
 the specification before the RTL. The model (``model/``) generates the
 stimulus and the expected output of every testbench run
 (``tests/gen_cases.py`` writes them to ``tests/cases/``). The
