@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before any design work in independent passes that
 had no part in writing it and received only the requirements and the
-plan. They worked
-concrete cases through it by reading and arithmetic on the kit's
-datasheets, LEF and Liberty; no flow or simulation was run for the review.
+plan. The passes worked concrete cases through it by reading and
+arithmetic on the kit's datasheets, LEF and Liberty, and no flow or
+simulation was run for them.
 A second review of the plan followed, also by reading alone. Every finding
 below was checked against the plan and is fixed in the specification.
 The last column names the testbench run (``+test=NAME``) or flow run that
