@@ -119,7 +119,7 @@ timing:
 	for mode in func shift; do \
 	  TIMING_ODB=$(lastword $(sort $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb))) TIMING_MODE=$$mode \
 	    openroad -exit -no_splash -threads $(THREADS) flow/report_timing.tcl > build/reports/timing_$$mode.txt; \
-	  head -2 build/reports/timing_$$mode.txt; \
+	  grep -E "^(slow|fast) setup" build/reports/timing_$$mode.txt; \
 	done
 
 # clock insertion delay and skew of the newest database after the tree
