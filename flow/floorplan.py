@@ -14,6 +14,9 @@ BANK_GAP = 60.0
 BANK_LANE = 80.0
 PAIR_LANE = 120.0
 MACRO_GAP = 60.0
+# the upper column-statistics pair blocks Metal1 to Metal4 over the filter's wires to the pairs' lane,
+# so each pair leaves a wide gap for them
+COLUMN_GAP = 300.0
 CORRIDOR = 130.0
 MIDDLE_MIN = 300.0
 HALO = 10.0
@@ -237,7 +240,7 @@ def place(floorplan_odb, place_tcl, registers_tcl):
     lower_y = cy0 + snap(channel_low + BANK_LANE - cy0, ROW_HEIGHT, math.ceil)
     upper_y = cy0 + snap(lower_y + column_h + PAIR_LANE - cy0, ROW_HEIGHT, math.ceil)
     for index, inst in enumerate(columns):
-        x = cx0 + (index % 2) * (column_w + MACRO_GAP)
+        x = cx0 + (index % 2) * (column_w + COLUMN_GAP)
         if index < 2:
             placement.macro(inst, x, lower_y, "MX")
         else:

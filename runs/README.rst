@@ -69,3 +69,13 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - not run
      - -
      - :doc:`global_route_first`
+   * - global route, 300-um gap in each column-statistics pair
+     - 41e0820 (flow of this record's commit)
+     - global route and antenna repair
+     - -0.520
+     - -6.261
+     - -0.027 (slow), -0.029 (fast)
+     - 0
+     - not run
+     - 6,901,117 um2 design area, 57%
+     - :doc:`global_route_gap`

@@ -16,11 +16,11 @@ the RTL of commit 41e0820: history banks on the north and south edges,
 raw-row and column-statistics macros at the west end of the channel.*
 
 **Status: not signed off.** The RTL, testbench and model are complete and
-pass the function checks. The flow of record reaches detailed placement.
-A clock tree from the stock builder and a first global route were run and
-missed (see the open items), so the planned clock trunk, a floorplan change
-at the column-statistics macros, routing, GDS and the complete sign-off run
-are the next work, and so is the south-pin ECO.
+pass the function checks. The flow reaches global routing with no overflow
+and a setup WNS of -0.52 ns, on the stock clock tree, which misses its
+insertion-delay and skew limits. The planned clock trunk, detailed routing,
+GDS and the complete sign-off run are the next work, and so is the
+south-pin ECO.
 
 ## Targets and results
 
@@ -30,14 +30,15 @@ records. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 87.5 MHz (11.428 ns) | setup WNS +0.003 ns after global placement, ideal clocks | placement, 41e0820 |
-| hold, slow and fast corners | no violation | -0.71 ns (slow), -0.30 ns (fast) on SRAM inputs before the clock tree and hold repair | placement, 41e0820 |
+| pixel clock | 87.5 MHz (11.428 ns) | setup WNS -0.520 ns after global routing with the stock clock tree (within 5% of the period) | global route with the pair gap, RTL 41e0820 |
+| hold, slow and fast corners | no violation | -0.027 ns (slow), -0.029 ns (fast) after hold repair, global-route parasitics | same run |
 | throughput | 1 pixel per clock | 1.0 (`bench_pixels_per_clock`) | bench `workload`, 089a6fd |
 | depth latency | within h line periods + 40 clocks | 10 clocks of margin (`bench_latency_margin_clocks`) | bench `workload`, 089a6fd |
-| clock insertion delay | at most 3.0 ns | 4.638 ns with the stock tree builder, placement parasitics (`make clock-report`); the scripted trunk is not built yet | clock tree, 41e0820 |
-| clock skew | at most 0.6 ns | 1.343 ns, same run | clock tree, 41e0820 |
+| clock insertion delay | at most 3.0 ns | 4.507 ns with the stock tree builder (`make clock-report`); the scripted trunk is not built yet | same run |
+| clock skew | at most 0.6 ns | 1.252 ns, same run | same run |
 | port budgets | taps 4.0 ns, depth 4.6 ns, ring 16 ns | in the SDC; early sign-off `sdc` and `constrained` pass | early sign-off, 11be82f |
 | outline | about 3:2 at 54% starting utilization | 4,294.08 x 2,827.44 um core (1.52), 53.9% | placement, 41e0820 |
+| routability | no overflow at global route | 0 overflow, 0 antenna violations after repair | global route with the pair gap, RTL 41e0820 |
 | pin edges and layers | taps west, depth east, ring north; signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` | placement, 41e0820 |
 | static IR drop | within 3% per rail | not measured yet | - |
 | size | about 32,000 cells | 45,375 logic cells without ABC buffers (limit 64,000) | synthesis, 41e0820 |
@@ -69,10 +70,10 @@ Closed:
   sign-off of the placed design.
 
 Open:
-- global routing: the first attempt did not converge (497 overflowed
-  edges), because the upper pair of column-statistics macros blocks the
-  vertical wires between their lane and the guided filter
-  (`runs/global_route_first.rst`);
+- detailed routing: global routing now converges with no overflow, after
+  a 300-um gap was opened in each column-statistics pair
+  (`runs/global_route_first.rst`, `runs/global_route_gap.rst`), but
+  detailed routing has not been run;
 - clock tree as planned (scripted trunk): the stock tree misses both the
   insertion delay and the skew limit (`runs/clock_tree_stock.rst`); hold
   repair on about 900 SRAM
