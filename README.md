@@ -11,9 +11,11 @@ on IHP SG13G2 at 87.5 MHz with 16 SRAM macros.
 
 ![placed layout](doc/images/placed.png)
 
-*Placed design (cell density over the floorplan), commit 11be82f flow on
-the RTL of commit 41e0820: history banks on the north and south edges,
-raw-row and column-statistics macros at the west end of the channel.*
+*Placed design (cell density over the floorplan) of the run with the
+300-um gap in each column-statistics pair (flow of commit 1d65ce9, RTL of
+commit 41e0820): history banks on the north and south edges, raw-row
+macros under the north lane and the two column-statistics pairs above the
+south lane at the west end of the channel.*
 
 **Status: not signed off.** The RTL, testbench and model are complete and
 pass the function checks. The flow reaches global routing with no overflow
