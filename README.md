@@ -36,8 +36,8 @@ records. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 | hold, slow and fast corners | no violation | -0.027 ns (slow), -0.029 ns (fast) after hold repair, global-route parasitics | same run |
 | throughput | 1 pixel per clock | 1.0 (`bench_pixels_per_clock`) | bench `workload`, 089a6fd |
 | depth latency | within h line periods + 40 clocks | 10 clocks of margin (`bench_latency_margin_clocks`) | bench `workload`, 089a6fd |
-| clock insertion delay | at most 3.0 ns | 4.507 ns with the stock tree builder (`make clock-report`); the scripted trunk is not built yet | same run |
-| clock skew | at most 0.6 ns | 1.252 ns, same run | same run |
+| clock insertion delay | at most 3.0 ns | 4.507 ns with the stock tree builder (`make clock-report`); the scripted trunk is not built yet | global route with the pair gap, RTL 41e0820 |
+| clock skew | at most 0.6 ns | 1.252 ns with the stock tree builder | global route with the pair gap, RTL 41e0820 |
 | port budgets | taps 4.0 ns, depth 4.6 ns, ring 16 ns | in the SDC; early sign-off `sdc` and `constrained` pass | early sign-off, 11be82f |
 | outline | about 3:2 at 54% starting utilization | 4,294.08 x 2,827.44 um core (1.52), 53.9% | placement, 41e0820 |
 | routability | no overflow at global route | 0 overflow, 0 antenna violations after repair | global route with the pair gap, RTL 41e0820 |
@@ -68,7 +68,7 @@ Closed:
   flop;
 - clock insertion delay and skew report (`make clock-report`);
 - constraints for `func` and `shift` (`constraints/paua_tdn.sdc`), the flow
-  through global placement, the floorplan and scan checks, and the early
+  through global routing, the floorplan and scan checks, and the early
   sign-off of the placed design.
 
 Open:
@@ -77,10 +77,9 @@ Open:
   (`runs/global_route_first.rst`, `runs/global_route_gap.rst`), but
   detailed routing has not been run;
 - clock tree as planned (scripted trunk): the stock tree misses both the
-  insertion delay and the skew limit (`runs/clock_tree_stock.rst`); hold
-  repair on about 900 SRAM
-  inputs, routing, GDS and a complete `signoff run`; the own scripts for
-  IR drop sources;
+  insertion delay and the skew limit (`runs/clock_tree_stock.rst`);
+- GDS, the complete `signoff run` (`make signoff`) and the IR-drop feed
+  points that model the chip's TopMetal2 straps;
 - the south-pin ECO revision and the hand-off views (LEF, Liberty, SPEF,
   netlist, SDC) for both revisions;
 - RTL freeze and the final outline;
@@ -111,7 +110,8 @@ through every scan chain and runs the early sign-off on it.
 | `make timing` | timing of the newest database at both corners, in both modes |
 | `make scan-shift`, `make clock-report` | scan shift through every chain, and clock insertion delay and skew, on the newest database |
 | `make image` | the layout picture |
-| `make cts`, `make route`, `make gds`, `make signoff` | later stages with the stock steps and the hooks in `flow/`; not run yet in the flow of record |
+| `make cts`, `make grt` | clock tree and global routing with the stock steps and the hooks in `flow/` |
+| `make route`, `make gds`, `make signoff` | detailed routing, GDS and the complete sign-off; not run yet |
 | `make ci` | the checks that CI runs |
 
 Tools that the project needs: the machine's `signoff` command (the
