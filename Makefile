@@ -120,7 +120,7 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-run clock-report scan-shift xcheck check-floorplan
 
 signoff-run: gds
-	$(SIGNOFF) -j $(THREADS)
+	$(SIGNOFF) -j $(THREADS) --record
 
 # checks that CI runs on every landing
 test-model:

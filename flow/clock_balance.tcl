@@ -1,5 +1,6 @@
-# the tree builder balances each listed net on its own, so the branches below the taps (clock
-# gates and the taps' own buffers) are evened out here by buffers in front of the early ones
+# the tree builder balances each listed net on its own, leaves a few tree nets over the fanout
+# limit and some registers on upper tree nets, and the leaves of one large gated tree can arrive
+# 0.5 ns apart, so the leaves are split, buffered and evened out here, ahead of timing repair
 
 proc clock_arrival {pin} {
   set latest ""
@@ -17,103 +18,250 @@ proc clock_arrival {pin} {
   return $latest
 }
 
-proc branch_sinks {net} {
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc tree_walk {net} {
+  set nets [list $net]
   set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      # the tree builder's dummy loads drive nothing
-      set next [[$inst findITerm X] getNet]
-      if {$next ne "NULL"} {
-        lappend found {*}[branch_sinks $next]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
-    } else {
-      lappend found $iterm
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {$master eq "sg13g2_slgcp_1"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        # dummy loads of the tree builder drive nothing
+        continue
+      } else {
+        lappend sinks $iterm
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend buffers $iterm
+        lappend nets $output
+      }
+    }
+    lappend found [list $net $buffers $sinks]
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# nearest legal row origin to a point, since a centroid can fall on a macro
+proc clock_site {block x y} {
+  set site_width [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set column [expr {min(max($x, [$box xMin]), [$box xMax] - 8 * $site_width)}]
+    set column [expr {[$box xMin] + ($column - [$box xMin]) / $site_width * $site_width}]
+    set distance [expr {abs($column - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set found [list $column [$box yMin] [$row getOrient]]
     }
   }
   return $found
 }
 
-proc sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+# over the fanout limit: a copy of the driver beside it takes part of the loads, so the sinks
+# keep their depth, or a new level where the input net has no room for another load
+proc split_wide_nets {root limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  set levels 0
+  foreach entry [tree_walk $root] {
+    lassign $entry net buffers sinks
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[iterm_xy $iterm]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set input_net [[$driver_inst findITerm A] getNet]
+      set room [expr {$limit - [input_loads $input_net]}]
+    } else {
+      set room 0
+    }
+    set copy_master [expr {$room >= $groups - 1 ? $master : [[ord::get_db] findMaster sg13g2_buf_16]}]
+    for {set group [expr {$room >= $groups - 1 ? 1 : 0}]} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+      }
+      set name [$driver_inst getName]_split$group
+      set inst [odb::dbInst_create $block $copy_master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      if {$room >= $groups - 1} {
+        [$inst findITerm A] connect $input_net
+        incr copies
+      } else {
+        [$inst findITerm A] connect $net
+        incr levels
+      }
+      [$inst findITerm X] connect $output
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lassign [clock_site $block [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock_balance: $copies copies of tree buffers and $levels new levels for nets over $limit loads"
 }
 
-proc balance_branches {} {
-  set block [ord::get_db_block]
-  set branches {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
-      set input [$inst findITerm CLK]
-      set output [$inst findITerm GCLK]
-    } elseif {[string match clock_tap_*_flops [$inst getName]] || [string match clock_tap_*_macros [$inst getName]]} {
-      set input [$inst findITerm A]
-      set output [$inst findITerm X]
-    } else {
+# a register on a net that also drives tree buffers gets its own buffer, so that it becomes a
+# leaf of its own and its pin is not left at the end of a long upper-level wire
+proc buffer_upper_sinks {root} {
+  set count 0
+  foreach entry [tree_walk $root] {
+    lassign $entry net buffers sinks
+    if {![llength $buffers] || ![llength $sinks]} {
       continue
     }
-    if {[$output getNet] eq "NULL"} {
-      continue
+    foreach sink $sinks {
+      lassign [iterm_xy $sink] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta_pin $sink]] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_sink
+      incr count
     }
-    set sinks [branch_sinks [$output getNet]]
-    if {![llength $sinks]} {
-      continue
-    }
-    lappend branches [list $inst $input $sinks]
   }
+  puts "clock_balance: $count registers on upper tree nets buffered"
+}
 
-  # latest sink and depth below the input of every branch
+proc leaf_drivers {root} {
+  set leaves {}
+  foreach entry [tree_walk $root] {
+    lassign $entry net buffers sinks
+    if {[llength $buffers] || ![llength $sinks]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend leaves [list [$inst findITerm A] $sinks]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      lappend leaves [list [$inst findITerm CLK] $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_latest {sinks} {
+  set latest ""
+  foreach sink $sinks {
+    set arrival [clock_arrival [sta_pin $sink]]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# delay stages in front of every leaf that ends early, up to the latest leaf
+proc balance_leaves {root} {
+  set leaves [leaf_drivers $root]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   sta::find_timing
   set target 0
-  set depth {}
-  foreach branch $branches {
-    lassign $branch inst input sinks
-    set latest 0
-    foreach sink $sinks {
-      set arrival [clock_arrival [sta_pin $sink]]
-      if {$arrival eq ""} {
-        puts "clock_balance: no clock arrival at [[$sink getInst] getName]"
-        continue
-      }
-      set latest [expr {max($latest, $arrival)}]
-    }
-    set start [clock_arrival [sta_pin $input]]
-    if {$start eq ""} {
-      puts "clock_balance: no clock arrival at [$inst getName]"
+  set latest {}
+  set leaf_sinks {}
+  foreach leaf $leaves {
+    lassign $leaf input sinks
+    set arrival [leaf_latest $sinks]
+    if {$arrival eq ""} {
       continue
     }
-    dict set depth $inst [expr {$latest - $start}]
-    set target [expr {max($target, $latest)}]
+    dict set latest $input $arrival
+    dict set leaf_sinks $input $sinks
+    set target [expr {max($target, $arrival)}]
   }
-  puts "clock_balance: [llength $branches] branches, latest sink at [format %.3f [expr {$target * 1e9}]] ns"
+  puts "clock_balance: [llength $leaves] leaves, latest at [format %.3f [expr {$target * 1e9}]] ns"
 
-  # one buffer first to learn its delay at each branch, then the rest of the chain
   set cell sg13g2_buf_4
   set step 0.12e-9
   set added 0
-  foreach pass {first rest} {
+  foreach pass {first rest again} {
     set planned {}
-    foreach branch $branches {
-      lassign $branch inst input sinks
-      if {![dict exists $depth $inst]} {
-        continue
+    dict for {input arrival} $latest {
+      set short [expr {$target - [leaf_latest [dict get $leaf_sinks $input]]}]
+      if {$pass eq "first"} {
+        set count [expr {$short > 0.75 * $step ? 1 : 0}]
+      } else {
+        set count [expr {min(8, int(floor($short / $step + 0.25)))}]
       }
-      set pin [sta_pin $input]
-      set want [expr {$target - [dict get $depth $inst]}]
-      set short [expr {$want - [clock_arrival $pin]}]
-      set count [expr {$pass eq "first" ? ($short > 0.75 * $step ? 1 : 0) : int(round($short / $step))}]
       if {$pass eq "first" && $count} {
-        dict set planned $inst [clock_arrival $pin]
+        dict set planned $input [clock_arrival [sta_pin $input]]
       }
       for {set index 0} {$index < $count} {incr index} {
-        lassign [$input getAvgXY] found x y
-        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_delay
+        lassign [iterm_xy $input] x y
+        insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $input]] \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_leaf_delay
         incr added
       }
     }
@@ -121,8 +269,7 @@ proc balance_branches {} {
     sta::find_timing
     if {$pass eq "first"} {
       set steps {}
-      dict for {inst before} $planned {
-        set input [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+      dict for {input before} $planned {
         lappend steps [expr {[clock_arrival [sta_pin $input]] - $before}]
       }
       if {[llength $steps]} {
@@ -131,7 +278,11 @@ proc balance_branches {} {
       puts "clock_balance: [format %.3f [expr {$step * 1e9}]] ns a buffer"
     }
   }
-  puts "clock_balance: $added buffers in front of early branches"
+  puts "clock_balance: $added buffers in front of early leaves"
 }
 
-balance_branches
+set pix_clk_net [[ord::get_db_block] findNet pix_clk]
+split_wide_nets $pix_clk_net 8
+split_wide_nets [[ord::get_db_block] findNet ring_clk] 8
+buffer_upper_sinks $pix_clk_net
+balance_leaves $pix_clk_net
