@@ -13,7 +13,7 @@ CONSTRAINTS = constraints/paua_tdn.sdc
 PLACE_SCRIPTS = $(addprefix flow/,config.mk outline.mk floorplan.py floorplan.tcl macro_place.tcl tapcell.tcl \
   pdn.tcl make_tracks.tcl fastroute.tcl global_place.tcl scan_stitch.tcl detail_place.tcl)
 CLOCK_SCRIPTS = $(addprefix flow/,clock.mk clock_trunk.tcl clock_balance.tcl post_cts.tcl)
-ROUTE_SCRIPTS = flow/route.mk flow/global_route.tcl
+ROUTE_SCRIPTS = flow/route.mk flow/global_route.tcl flow/global_route_post.tcl
 TOOLS = $(shell command -v yosys openroad)
 
 .PHONY: all synth outline floorplan place image routed-image cts grt route gds signoff timing views
