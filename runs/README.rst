@@ -129,3 +129,43 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 router violations, 0 antennas
      - 6,840,162 um2 design area, 56%
      - :doc:`signoff_first`
+   * - clock tree, leaf balance
+     - 41e0820 (flow c42d46f)
+     - clock tree, balancing and hold repair
+     - pix_clk insertion 3.075, skew 0.413 (placement estimate)
+     - -
+     - 2,311 hold buffers inserted
+     - not run
+     - not run
+     - 4,493 clock buffers with 2,784 delay stages
+     - :doc:`leaf_balance`
+   * - global route at sign-off's maximum RC
+     - 41e0820 (flow c94aaaf)
+     - global route and antenna repair
+     - +0.08 (1.12 times nominal RC); pix_clk insertion 2.743, skew 0.624
+     - 0
+     - not read
+     - 0
+     - not run
+     - -
+     - :doc:`leaf_balance`
+   * - clean-checkout ``make signoff``
+     - 41e0820 (flow c94aaaf)
+     - GDS and the complete sign-off run
+     - -0.456 (sign-off, max RC); +0.35 (flow's extraction)
+     - -0.556
+     - none
+     - 0
+     - 0 router violations, 0 antennas
+     - 6,910,951 um2 design area, 57%
+     - :doc:`leaf_balance`
+   * - leaf balance again at global route (experiment, not kept)
+     - 41e0820 (flow c94aaaf and a change to the routing hook)
+     - global route and antenna repair
+     - -0.67; pix_clk insertion 2.908, skew 0.549
+     - -1.06
+     - not read
+     - 0
+     - not run
+     - 1,727 more delay stages
+     - :doc:`leaf_balance`

@@ -5,11 +5,15 @@ First complete sign-off run
 database of the frozen outline: RTL of commit 41e0820, flow of commit
 c5d06ba (scripted trunk, clock nets on Metal4 and Metal5, stock detailed
 routing, no repair after routing), built by ``make gds`` at commit cb67c41
-at 8 threads. Every group but the decks finished within 52 minutes of the
-sign-off run, beside a second flow run. The command runs the kit's DRC
-deck in nine parts: seven finished with no violation, two were still
-running after 93 minutes, and LVS had not started, when the results
-below were recorded.
+at 8 threads. That first attempt was stopped at the end of a working
+session, with two of the nine parts of the DRC deck still running and LVS
+not started. The run was then repeated in full on the same database
+(``signoff run signoff/paua_tdn.toml -j 6 --record``), beside two flow
+runs. It took 13,242 s and ended::
+
+    ERROR drc          2 of 3 items passed, 13242 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+    SIGNOFF FAIL paua_tdn (not signed off): 25 passed; failed: drc; open: slack, clocks, electrical
 
 Flow
 ----
@@ -45,8 +49,11 @@ equiv, rtl            pass     19 of 26,206 points on random cycles only
 mutants               pass     9 survivors, each read
 routing               pass     no router violation, no open or short
 ir                    pass     VDD 0.10% (1.15 mV), VSS 0.14% (1.73 mV)
-drc, lvs              open     7 of 9 DRC parts clean, the rest not
-                               finished
+lvs                   pass     12 items: every pin and port on its net
+drc                   fail     eight parts found no violation (the longest
+                               took 10,247 s); the latch-up part (LU.c,
+                               LU.c1) was stopped at the 180-minute
+                               time-out
 ====================  =======  ===========================================
 
 Misses

@@ -1,5 +1,8 @@
 include = ["signoff/paua_tdn.limits.toml", "signoff/paua_tdn.power.toml"]
 design = "design.json"
+# the kit's deck runs flat, and its latch-up part (LU.c) did not finish within the 180-minute
+# time-out on this 12-mm2 core, so every time-out is doubled
+patience = 2
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/paua_tdn/base"
