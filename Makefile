@@ -97,7 +97,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) route
 
 # repair on the routed database with extracted parasitics, written to 5_route.odb
-# it is kept out of the chain to GDS until the extraction of its result succeeds (runs/signoff_first.rst)
+# it is kept out of the chain to GDS, since the router left a clock trunk net that it routed again
+# open (runs/route_repair.rst)
 .PHONY: route-repair
 route-repair: $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract

@@ -15,14 +15,10 @@ proc report_slack {when} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set violations [sta::endpoint_violation_count max]
   puts [format "route_repair: %s, setup WNS %.3f ns (%d endpoints), hold WNS %.3f ns" $when $setup $violations $hold]
-  return [expr {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < 0}]
 }
 
-if {![report_slack "routed"]} {
-  puts "route_repair: nothing to repair"
-  write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
-}
+report_slack "routed"
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # cells as routed, to find the nets that the repair touches
 remove_fillers
@@ -32,6 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 # the clock tree is built and balanced, and its nets keep their wires
+set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     set clock_net [sta::find_net [$net getName]]
@@ -39,9 +36,19 @@ foreach net [$block getNets] {
       error "route_repair: clock net [$net getName] is not in the timing graph"
     }
     set_dont_touch $clock_net
+    lappend clock_nets $clock_net
   }
 }
 
+# the parasitics are nominal and sign-off's slow corner is 12% over them in resistance and
+# capacitance, so slew and capacitance are repaired with margins above that
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN) 15
+set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(HOLD_SLACK_MARGIN) 0.05
+# the platform sizes only between cells of the same outline, which left an sg13g2_xor2_1 on a
+# 962-um net; new and resized cells are legalized below with every other cell locked
+set ::env(MATCH_CELL_FOOTPRINT) 0
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
@@ -89,7 +96,19 @@ dict for {name net} $touched {
 puts "route_repair: [dict size $touched] nets touched, $rewired wires removed"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# rerouted nets can break the antenna rule again, and the diodes may go on clock nets too
+foreach clock_net $clock_nets {
+  unset_dont_touch $clock_net
+}
+set rounds 0
+while {[check_antennas] && $rounds < 4} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
 
 filler_placement $::env(FILL_CELLS)

@@ -169,3 +169,13 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - not run
      - 1,727 more delay stages
      - :doc:`leaf_balance`
+   * - repair on the routed database (experiment)
+     - 41e0820 (flow c94aaaf and flow/route_repair.tcl of the next commit)
+     - repair, detailed route and antenna repair on the routed database
+     - +0.255 (sign-off, max RC); +0.867 (flow's extraction)
+     - 0
+     - +0.018 (flow's extraction)
+     - -
+     - sign-off routing fails: one clock trunk net open; 31 slew and 1 capacitance pins over
+     - 42 buffers, 19 resized cells, 2 hold buffers, 38 diodes
+     - :doc:`route_repair`

@@ -11,48 +11,52 @@ on IHP SG13G2 at 87.5 MHz with 16 SRAM macros.
 
 ![routed layout](doc/images/routed.png)
 
-*Routed design of the sign-off run (RTL of commit 41e0820, built by
-`make gds` at commit cb67c41), without the supply grid: history banks on the north and south
-edges, raw-row macros under the north lane and the two column-statistics
-pairs above the south lane at the west end of the channel, with the
-logic of the guided filter between them.*
+*Routed design of the clean-checkout sign-off run (RTL of commit
+41e0820, flow of commit c94aaaf), without the supply grid: history banks
+on the north and south edges, raw-row macros under the north lane and the
+two column-statistics pairs above the south lane at the west end of the
+channel, with the logic of the guided filter between them.*
 
 **Status: not signed off.** The RTL is frozen at commit 41e0820 and the
-outline is fixed (`doc/floorplan.rst`). The full design is routed to GDS
-with no router violation and no antenna violation, and
-`signoff run signoff/paua_tdn.toml` has been run on it in both modes.
-Every group of that run but the DRC and LVS decks finished: slack,
-electrical and clocks fail, and the rest pass. The decks were still
-running when this was landed, so the run has no verdict and DRC and LVS
-are open. The misses are listed in `signoff/pending` with their figures
-and in the table below.
+outline is fixed (`doc/floorplan.rst`). `make signoff` has been run from a
+clean checkout: the flow built the full design to GDS with no router
+violation and no antenna violation, and `signoff run signoff/paua_tdn.toml`
+ran on it in both modes. Setup at the slow corner, slew and capacitance
+miss, and the clock skew misses by 0.021 ns. The DRC deck's latch-up part
+ran past the command's 180-minute time-out on the first routed database,
+and on this one the deck was still running when this was landed. LVS and
+every other check pass; the run's `clocks` check failed only on a
+`signoff/pending` row for the clock-pin slew that this run fixed, and the
+row has been removed. The misses are listed in `signoff/pending` with
+their figures and in the table below.
 
 ## Targets and results
 
-Figures come from the sign-off run on the routed database unless the last
-column names another run; `runs/` has the records. Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV and 0.35 ns setup uncertainty, in the
-`func` mode.
+Figures come from the clean-checkout sign-off run (`runs/leaf_balance.rst`)
+unless the last column names another run. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.35 ns setup uncertainty, in the `func`
+mode.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixel clock | 87.5 MHz (11.428 ns) | setup WNS -0.730 ns on 6 of 14,947 endpoints (column statistics), sign-off's max RC | sign-off run |
-| hold, slow and fast corners | no violation | none, in both modes at both corners | sign-off run |
-| power | - | about 100 mW at the typical corner on the workload (sum of the sign-off run's `power/instances.tsv`) | sign-off run, `power` |
-| throughput | 1 pixel per clock | 1.0 (`bench_pixels_per_clock`) | sign-off run, `bench` |
-| depth latency | within h line periods + 40 clocks | 10 clocks of margin (`bench_latency_margin_clocks`) | sign-off run, `bench` |
-| clock insertion delay | at most 3.0 ns | 2.897 ns (`make clock-report`, extracted) | sign-off database |
-| clock skew | at most 0.6 ns | 0.638 ns (miss) | sign-off database |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | 44 slew, 38 capacitance and 35 fanout misses (miss) | sign-off run, `electrical` |
-| port budgets | taps 4.0 ns, depth 4.6 ns, ring 16 ns | in the SDC; `sdc`, `constrained` and the port registers' skew pass | sign-off run |
+| pixel clock | 87.5 MHz (11.428 ns) | setup WNS -0.456 ns on 2 of 14,947 endpoints (column statistics), sign-off's max RC (miss) | sign-off, `slack` |
+| hold, slow and fast corners | no violation | none, in both modes at both corners | sign-off, `slack` |
+| power | - | about 108 mW at the typical corner on the workload (sum of the run's `power/instances.tsv`) | sign-off, `power` |
+| throughput | 1 pixel per clock | 1.0 (`bench_pixels_per_clock`) | sign-off, `bench` |
+| depth latency | within h line periods + 40 clocks | 10 clocks of margin (`bench_latency_margin_clocks`) | sign-off, `bench` |
+| clock insertion delay | at most 3.0 ns | 2.845 ns (`make clock-report`, extracted) | same database |
+| clock skew | at most 0.6 ns | 0.621 ns (miss) | same database |
+| clock slew | 150 ps at typical | every clock pin within | sign-off, `clocks` |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | 47 slew and 26 capacitance pins over (miss), fanout met | sign-off, `electrical` |
+| port budgets | taps 4.0 ns, depth 4.6 ns, ring 16 ns | in the SDC; `sdc`, `constrained` and the port registers' skew pass | sign-off |
 | outline | about 3:2 at 54% starting utilization | 4,294.08 x 2,823.66 um core (1.52), 55.4% placed | frozen outline |
 | routing | no violation | 0 router violations, 0 antenna violations | flow; sign-off `routing` and `antenna` |
-| pin edges and layers | taps west, depth east, ring north; signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` | placement of the sign-off run |
-| static IR drop | within 3% per rail | VDD 0.10% (1.15 mV), VSS 0.14% (1.73 mV), fed at the chip's TopMetal2 strap crossings | sign-off run, `ir` |
-| DRC and LVS | clean | not known: seven of the nine parts of the DRC deck that the command runs found nothing; two were still running after 93 minutes and LVS had not started when this was landed | sign-off run, `drc` and `lvs` |
+| pin edges and layers | taps west, depth east, ring north; signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` | same database |
+| static IR drop | within 3% per rail | VDD 0.10% (1.18 mV), VSS 0.12% (1.49 mV), fed at the chip's TopMetal2 strap crossings | sign-off, `ir` |
+| DRC and LVS | clean | LVS passes; DRC fails by time-out: on the first routed database eight of the nine parts of the kit's deck found no violation and the latch-up part had not finished after 180 minutes; on this database the deck was still running when this was landed | sign-off, `lvs` and `drc`; `runs/signoff_first.rst` |
 | size | about 32,000 cells | 45,375 logic cells without ABC buffers (limit 64,000) | synthesis, 41e0820 |
-| mutants | 26 of 30, 14 of 20 in control | pass (survivors listed in `doc/verification.rst`) | sign-off run |
-| coverage | 90% of lines and branches | 100% lines, 99.1% branches | sign-off run |
+| mutants | 26 of 30, 14 of 20 in control | pass (survivors listed in `doc/verification.rst`) | sign-off |
+| coverage | 90% of lines and branches | 100% lines, 99.1% branches | sign-off |
 
 ## What is closed and what is open
 
@@ -65,37 +69,43 @@ Closed:
 - self-checking testbench (`tb/`) with ten runs; bench, coverage and
   gate-level simulation of the synthesized and final netlists pass
   (`doc/verification.rst`);
-- the flow to GDS: scripted floorplan, scan insertion and stitching,
-  power grid, placement, the scripted `pix_clk` trunk with balanced
-  branches (`runs/clock_tree_trunk.rst`), global and detailed routing
-  (`runs/route_first.rst`), fill and GDS;
-- sign-off groups that pass: lock, design, size, bench, coverage,
-  structure, crossings, antenna, equivalence, placement, grid,
-  parasitics, corners, macros, exceptions, constrained, sdc, gatesim,
-  power, rtl, mutants, routing and ir;
-- the project's own checks on the final database: scan shift through all
-  nine chains (`make scan-shift`), the four-state check (`make xcheck`),
-  the floorplan and scan targets (`make check-floorplan`); the clock
-  insertion delay passes in `make clock-report`.
+- the flow to GDS from a clean checkout: scripted floorplan, scan
+  insertion and stitching, power grid, placement, the scripted `pix_clk`
+  trunk with its leaves evened out (`runs/leaf_balance.rst`), global
+  routing against sign-off's maximum RC, detailed routing, fill and GDS;
+- sign-off groups that pass: design, size, bench, coverage, structure,
+  crossings, antenna, equivalence, placement, grid, parasitics, corners,
+  macros, exceptions, constrained, sdc, clocks, gatesim, power, rtl,
+  mutants, routing and ir;
+- the project's own checks on this run's databases: scan shift through
+  all nine chains of the final database (`make scan-shift`), the
+  four-state check (`make xcheck`), the floorplan and scan targets on the
+  placed database (`make check-floorplan`); the clock insertion delay
+  passes in `make clock-report`.
 
 Open:
-- setup: 6 endpoints of the column statistics miss by up to 0.730 ns at
-  sign-off's maximum RC (0.04 ns in the flow's nominal extraction), behind
-  weak drivers on long wires;
-- slew, capacitance and fanout misses: weak drivers on long wires, the
-  history banks' read-data registers driving their lane's reduction, and
-  the root buffers of the gated trees, which drive 16 loads;
-- clock skew 0.638 ns against 0.6 ns, and one clock pin with a
-  176.75-ps slew at the typical corner against 150 ps;
-- the repair stage on the routed database (`make route-repair`) fixes the
-  setup, slew and capacitance misses, but the extraction of its result
-  fails on `pix_clk`, so it is not yet part of the chain to GDS
-  (`runs/route_first.rst`);
-- DRC and LVS of the GDS: seven of the nine parts of the DRC deck that
-  the sign-off command runs finished with no violation, two were still
-  running after 93 minutes, and LVS had not started;
-- a clean-checkout `make signoff` has not been run; the figures come from
-  the incremental build of the same commit;
+- setup: 2 endpoints of the column statistics miss by up to 0.456 ns at
+  sign-off's maximum RC (+0.35 ns in the flow's nominal extraction); the
+  nets in front of them are routed around the column-statistics macros,
+  up to five times their span;
+- slew and capacitance: the same detoured nets, the history banks'
+  read-data registers driving their lane's reduction and scan path, and
+  placement buffers on 1.3-mm bank address lanes;
+- clock skew 0.621 ns against 0.6 ns: the leaves are evened out on
+  placement estimates, which the routed clock wires do not keep; a trial
+  that evened them out again at global route lowered the skew to 0.549 ns
+  there but raised the insertion delay to 2.908 ns and lost 0.75 ns of
+  setup, so it was not kept;
+- the repair on the routed database (`make route-repair`) is not in the
+  chain to GDS: on this run's database it met setup at sign-off's maximum
+  RC (+0.255 ns) and left one capacitance pin over, but the slew on the
+  detoured nets did not change, and the router left one clock trunk net
+  (`clock_branch_west_net`) open at an antenna diode
+  (`runs/route_repair.rst`);
+- DRC: the kit's latch-up rules (LU.c, LU.c1) run flat for more than the
+  command's 180-minute time-out on this core, so `drc` fails by time-out;
+  the time-out is now doubled (`patience = 2` in `signoff/paua_tdn.toml`),
+  and no run with it has finished yet;
 - the south-pin ECO revision and the hand-off views of both revisions
   (`make views` is written and has not been run);
 - the cell count is 42% above the planned 32,000 (the arithmetic that the
@@ -104,10 +114,10 @@ Open:
   plan, which `signoff/pending` records;
 - the Metal5 straps over the channel that the plan asks for are left out
   (see `doc/floorplan.rst`);
-- CI takes about 33 minutes (a clean run of `.ci/run` on this machine),
-  above the 20-minute aim, because synthesis and placement of the full
-  design take 26 minutes at 8 threads and the mutant check 12 minutes
-  beside them.
+- CI takes about 31 minutes (the last clean run of `.ci/run` took
+  1,836 s), above the 20-minute aim, because synthesis and placement of
+  the full design take 26 minutes at 8 threads and the mutant check 12
+  minutes beside them.
 
 ## Using the repository
 
@@ -128,7 +138,7 @@ through every scan chain and runs the early sign-off on it.
 | `make scan-shift`, `make clock-report` | scan shift through every chain, and clock insertion delay and skew, on the newest database |
 | `make power-sources` | the IR-drop feed points at the chip's TopMetal2 strap crossings (`signoff/paua_tdn.power.toml`) |
 | `make image`, `make routed-image` | the layout pictures |
-| `make route-repair` | repair on the routed database with extracted parasitics (not in the chain to GDS yet) |
+| `make route-repair` | repair on the routed database with extracted parasitics (not in the chain to GDS) |
 | `make views` | GDS, LEF, Liberty at each corner, netlist, SPEF and each mode's SDC |
 | `make ci` | the checks that CI runs |
 
