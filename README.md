@@ -23,8 +23,9 @@ clean checkout: the flow built the full design to GDS with no router
 violation and no antenna violation, and `signoff run signoff/paua_tdn.toml`
 ran on it in both modes. Setup at the slow corner, slew and capacitance
 miss, and the clock skew misses by 0.021 ns. The DRC deck's latch-up part
-ran past the command's 180-minute time-out on the first routed database,
-and on this one the deck was still running when this was landed. LVS and
+ran past the command's 180-minute time-out on the first routed database.
+On this one seven of the nine parts found no violation, and the other two
+(the latch-up part among them) were still running when this was landed. LVS and
 every other check pass; the run's `clocks` check failed only on a
 `signoff/pending` row for the clock-pin slew that this run fixed, and the
 row has been removed. The misses are listed in `signoff/pending` with
@@ -53,7 +54,7 @@ mode.
 | routing | no violation | 0 router violations, 0 antenna violations | flow; sign-off `routing` and `antenna` |
 | pin edges and layers | taps west, depth east, ring north; signals Metal1 to Metal5; grid Metal5 and TopMetal1 | held by `tests/check_floorplan.py` | same database |
 | static IR drop | within 3% per rail | VDD 0.10% (1.18 mV), VSS 0.12% (1.49 mV), fed at the chip's TopMetal2 strap crossings | sign-off, `ir` |
-| DRC and LVS | clean | LVS passes; DRC fails by time-out: on the first routed database eight of the nine parts of the kit's deck found no violation and the latch-up part had not finished after 180 minutes; on this database the deck was still running when this was landed | sign-off, `lvs` and `drc`; `runs/signoff_first.rst` |
+| DRC and LVS | clean | LVS passes; DRC fails by time-out: on the first routed database eight of the nine parts of the kit's deck found no violation and the latch-up part had not finished after 180 minutes; on this database seven parts found no violation and two were still running when this was landed | sign-off, `lvs` and `drc`; `runs/signoff_first.rst` |
 | size | about 32,000 cells | 45,375 logic cells without ABC buffers (limit 64,000) | synthesis, 41e0820 |
 | mutants | 26 of 30, 14 of 20 in control | pass (survivors listed in `doc/verification.rst`) | sign-off |
 | coverage | 90% of lines and branches | 100% lines, 99.1% branches | sign-off |
