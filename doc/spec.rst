@@ -56,21 +56,81 @@ line therefore trails its input line by ``h`` lines and ``h`` columns.
   memory access, so they do not collide with the next line even at zero
   blanking.
 * The last ``h`` lines of a subframe are produced on an internal line
-  timer. It starts one line period ``L`` after the start of line 171 and
-  repeats at ``L``. Each timer line reads the centre row from the row
-  buffer and produces one output line.
+  timer. Each timer line reads the centre row from the row buffer and
+  produces one output line. A timer line that starts at clock ``F`` makes
+  the word of column ``c`` on clock ``F + c``, with the pipeline delay of
+  an input pixel's centre event, so it runs on clocks ``F`` to ``F + 223``.
+* In a complete subframe the first timer line starts one line period ``L``
+  after the start of line 171, and each further one ``L`` after the start
+  of the previous one. Here ``L`` is measured between the starts of lines
+  170 and 171.
 * A subframe that is cut short by an early subframe or frame mark after
   ``n`` lines starts its timer lines at that mark, and produces
-  ``min(h, n)`` of them, so the output still holds ``n`` lines.
+  ``min(h, n)`` of them at its last line period, so the output still holds
+  ``n`` lines. A line with row index ``h`` or more of the next subframe,
+  the next cut or a pixel-domain reset ends them, and their words from
+  that clock on are lost.
 
 A line of output is 224 words on consecutive clocks. The latency of each
 word, from the taps of its own pixel entering to the word leaving, is
 ``h * L + h + P`` clocks, where ``P`` is the fixed pipeline depth from the
 window's last pixel entering to the word leaving. The bound is
 ``h * L + 40``, so ``P`` must not exceed ``40 - h`` (38 at 5x5). The
-timer lines of a subframe cut short by an early mark start at that mark
-and are exempt from the bound. The design
-budget below gives ``P = 29``.
+words of timer lines are exempt from the bound, because the timer lines of
+a cut subframe start at the mark and those of a complete subframe can
+start early (below). The design budget below gives ``P = 29``.
+
+Early next subframe
+~~~~~~~~~~~~~~~~~~~
+
+Under legal input timing the line ``h`` of a subframe starts at least
+``(h + 2) * L + h * L'`` clocks after line 171 of the previous one (``L'``
+being its own line period), when the previous subframe's timer lines are
+out. When the next subframe comes earlier, the timer lines of a complete
+subframe ``S`` still all leave, and later subframes give way to them. Let
+``t`` be the clock at which line 171 of ``S`` starts. A later subframe is
+any subframe whose mark comes after ``t``, and ``S``'s timer lines are
+outstanding from clock ``t + 1`` to the clock of the last word (column
+223) of its last timer line.
+
+* ``S``'s next timer line starts at the earliest of its own time (above),
+  the first pixel of a later subframe's line with row index ``h`` or more,
+  and a mark that cuts a later subframe short. The last two start nothing
+  while one of ``S``'s timer lines is running, and the first line of a
+  later subframe never starts one.
+* Output row ``r`` of a later subframe is made as its line ``r + h`` is
+  taken. If the first pixel of that line (its line start or subframe mark)
+  is taken while ``S``'s timer lines are outstanding, the whole row is
+  dropped. None of its words leaves and it writes no history. A line that
+  starts after that time is made as usual, so each output line of a later
+  subframe either leaves whole, with its marks, or is missing. Everything
+  else about the later subframe is as usual, and a subframe with short
+  vertical blanking is flagged whole.
+* A cut while ``S``'s timer lines are outstanding produces none of the cut
+  subframe's timer lines. It still sets ``FORMAT_ERROR``.
+* Every line of ``S`` leaves before any word of a later subframe.
+* At 5x5 and 7x7 the ``k``-th line taken after line 171 of ``S`` (``k = 0``
+  for the first, counted across later subframes) writes the row slot of
+  ``S``'s row ``165 + k``. If that line starts before the timer line of
+  the same row, the words of that timer line are not specified. This needs
+  later lines less than 224 clocks apart, which are flagged, and cannot
+  happen at 3x3.
+* A pixel-domain reset drops the timer lines that have not started and
+  ends a running one.
+* If a later subframe reaches its own line 171 while ``S``'s timer lines
+  are outstanding, the words of ``S``'s timer lines from that clock on are
+  not specified, and neither is whether they leave. This needs lines of
+  one or two clocks.
+
+For example, at 3x3 a later subframe that starts 4 clocks after the end
+of ``S``'s line 171 and sends its lines without blanking starts its line 1
+at ``t + 452``. With ``L = 524`` that line starts ``S``'s timer line, which
+runs until ``t + 675``. With ``L = 232`` the timer line starts at
+``t + 232`` and runs until ``t + 455``, so only the first 4 pixels of
+line 1 come while it runs. In both cases output row 0 of the later
+subframe is dropped whole, and row 1, made from line 2 at ``t + 676``,
+leaves whole with its ``depth_line_start``. No word of that subframe
+carries ``depth_subframe_start``.
 
 Front end
 ---------
@@ -260,9 +320,11 @@ field          bits      meaning
 
 An age of 0 means that the frequency has no history for this pixel.
 History is not cleared at reset. Instead a valid flag for each frequency
-(``hist_valid[f]``) is cleared by a pixel-domain reset and set at the end
-of a subframe of that frequency that had all 172 lines and no flagged
-line. A subframe with a flagged line clears the flag of its frequency.
+(``hist_valid[f]``) is cleared by a pixel-domain reset. Otherwise it
+changes only as words leave, in output order. The last word of a subframe
+of that frequency that had all 172 lines and no flagged line sets it, and
+a flagged word of that frequency clears it, so a subframe that leaves no
+word does not change it.
 While ``hist_valid[f]`` is clear, ``age_f`` is read as 0 for every pixel,
 and while both flags are clear, ``conf`` is read as 0 as well, so no
 output depends on memory contents from before the reset.
@@ -345,7 +407,9 @@ fewer than 8 blanking clocks        output lines from ``j - h`` on are flagged,
 before line ``j`` (``j >= 1``)      where ``j`` is the line that came early
 vertical blanking short             the whole new subframe is flagged
 subframe cut after ``n`` lines by   the ``min(h, n)`` timer lines of the cut
-an early subframe or frame mark     subframe are flagged
+an early subframe or frame mark     subframe are flagged, or dropped while
+                                    the timer lines of a complete subframe
+                                    are outstanding
 line ``j`` with more than 224       extra pixels are ignored; lines from
 pixels                              ``j + 1 - h`` on are flagged
 line ``j`` with fewer than 224      detected at the next line start; lines
@@ -356,13 +420,20 @@ subframe mark                       until the next frame mark
 
 A flagged line leaves with the invalid flag on every word and depth 0,
 and writes no history. The subframe's frequency loses ``hist_valid``.
-The other fields of a flagged line are not specified, and neither is the
-configuration that governs timer lines running after a frame mark that
-came too early. A gap inside a line is not an error. When the previous
+The other fields of a flagged line are not specified. A frame mark applies
+the pending configuration even when it comes early. If it changes the
+configuration while the timer lines of a complete subframe are
+outstanding, the contents of their words that leave after the mark are not
+specified (either configuration may apply), but their number, order and
+marks are. A gap inside a line is not an error. When the previous
 subframe had a single line, its line period is unknown and the vertical
 blanking is not checked. The missing columns of a short line are never
 written, so output lines ``j - h`` to ``j`` may also be short, and their
 words are not specified.
+
+History written by a word whose contents are not specified is not
+specified either, so a later word that reads it while either history valid
+flag is set is not specified.
 
 Latency budget
 --------------

@@ -126,10 +126,6 @@ Known weaknesses
 These were found by reading or by scratch probes and are not covered by a
 committed test:
 
-* The timer lines of a subframe can be cut off when the next subframe has a
-  shorter line period and starts within the vertical blanking. Those lines
-  are flagged, but their remaining words and the subframe's end are lost,
-  which the model does not show.
 * After a line with fewer than 224 pixels followed by zero blanking, a
   centre-row read can meet another on one row macro, and a word of a
   flagged line is missing.

@@ -47,6 +47,10 @@ from .arith import (  # noqa: F401
 MIN_HBLANK = 8
 FULL_MASK = 0xFFFFFFFF
 FLAGGED_MASK = 0xFFFC0001
+ROW_SLOTS = 7
+
+# a word leaves at most this many clocks after its centre event (h + P <= 40)
+LEAVE_REACH = 40
 
 
 @dataclass(slots=True)
@@ -63,6 +67,8 @@ class OutputWord:
     input_cycle: Optional[int]
     mask: int = FULL_MASK
     exact_length: bool = True
+    timer_start: Optional[int] = None
+    latency_exempt: bool = False
 
     @property
     def depth(self):
@@ -109,10 +115,37 @@ class _Subframe:
         self.emitted = 0
         self.closed = False
         self.timer = None
-        self.any_flagged = False
 
     def flag(self, row):
         self.flag_from = min(self.flag_from, max(row, 0))
+
+
+class _TimerLines:
+    # the last h lines of a complete subframe, from the start of its line 171
+    # until the last word of its last timer line
+    def __init__(self, sub, start, period, count):
+        self.sub = sub
+        self.start = start
+        self.period = period
+        self.count = count
+        self.starts = []
+        self.end = None
+        self.later_starts = []
+        self.config_marks = []
+        self.valid_before = None
+
+    @property
+    def waiting(self):
+        return self.end is None and len(self.starts) < self.count
+
+    def next_own(self):
+        return (self.starts[-1] if self.starts else self.start) + self.period
+
+    def running(self, cycle):
+        return bool(self.starts) and cycle < self.starts[-1] + COLUMNS
+
+    def outstanding(self, cycle):
+        return cycle > self.start and (self.end is None or cycle <= self.end)
 
 
 class PixelModel:
@@ -122,6 +155,10 @@ class PixelModel:
         self.half = self.config.half
         self.cycle = 0
         self.outputs = []
+
+        # lines of later subframes that give way to timer lines, as
+        # (subframe index, row, columns dropped)
+        self.dropped = []
 
         # history contents before the first write are not known
         if memory_fill is not None:
@@ -137,11 +174,16 @@ class PixelModel:
             "conf": (words >> 28) & 0xF,
         }
 
+        # history written by words whose contents are not specified
+        self.unknown = np.zeros((LINES, COLUMNS), dtype=bool)
+
         self.programmed = self.config
         self.pending = self.config
         self.applied = Config(window_size=self.window_size)
         self.status = Status()
         self.subframe_total = 0
+        self.timer_lines = None
+        self.cut_lines = None
         self._clear_position()
 
     # control
@@ -168,9 +210,16 @@ class PixelModel:
             self._emit_ready(sub)
 
     def reset(self):
+        timer = self.timer_lines
+        if timer is not None and (timer.end is None or timer.end >= self.cycle):
+            self._stop_timer(self.cycle - 1)
+        self._end_cut_lines(self.cycle, exact_length=False)
         sub = self.current
         if sub is not None and not sub.closed and sub.lines:
             self._emit_partial(sub)
+        self.timer_lines = None
+        self.cut_lines = None
+        self.unknown[:] = False
         self._clear_position()
         self.applied = Config(window_size=self.window_size)
         self.pending = self.programmed
@@ -190,13 +239,29 @@ class PixelModel:
 
     # input
 
+    def _next_due(self):
+        due = []
+        sub = self.current
+        if sub is not None and sub.timer is not None and not sub.closed:
+            due.append(sub.timer)
+        timer = self.timer_lines
+        if timer is not None and timer.waiting:
+            due.append(timer.next_own())
+        return min(due) if due else None
+
+    def _advance(self, cycle):
+        timer = self.timer_lines
+        while timer is not None and timer.waiting and timer.next_own() <= cycle:
+            self._fire(timer.next_own())
+
     def idle(self, count):
         if count <= 0:
             return
         last = self.cycle + count - 1
         sub = self.current
         if sub is not None and sub.timer is not None and not sub.closed and last >= sub.timer:
-            self._close(sub)
+            self._close(sub, sub.timer)
+        self._advance(last)
         self.cycle += count
 
     def clock(self, valid, frame_start=False, subframe_start=False, line_start=False, taps=(0, 0, 0, 0)):
@@ -204,7 +269,8 @@ class PixelModel:
         self.cycle = cycle + 1
         sub = self.current
         if sub is not None and sub.timer is not None and not sub.closed and cycle >= sub.timer:
-            self._close(sub)
+            self._close(sub, sub.timer)
+        self._advance(cycle)
         if not valid:
             return
 
@@ -257,7 +323,8 @@ class PixelModel:
     def _bulk(self, first, taps):
         count = len(taps)
         sub = self.current
-        if sub is not None and sub.timer is not None and not sub.closed and first + count - 1 >= sub.timer:
+        due = self._next_due()
+        if due is not None and first + count - 1 >= due:
             for value in taps:
                 self.clock(True, False, False, False, value)
             return
@@ -275,7 +342,8 @@ class PixelModel:
         line.count += count
         if previous <= COLUMNS < line.count:
             self._error()
-            sub.flag(len(sub.lines) - self.half)
+            if not sub.closed:
+                sub.flag(len(sub.lines) - self.half)
 
     def _pixel(self, cycle, taps):
         sub = self.current
@@ -285,22 +353,31 @@ class PixelModel:
         line = sub.lines[-1]
         line.count += 1
         if line.count > COLUMNS:
+            # a closed subframe has judged its last line already
             if line.count == COLUMNS + 1:
                 self._error()
-                sub.flag(len(sub.lines) - self.half)
+                if not sub.closed:
+                    sub.flag(len(sub.lines) - self.half)
             return
         line.taps.append(taps)
         line.cycles.append(cycle)
 
     def _start_subframe(self, cycle, frame_start):
         previous = self.current
+        cut = previous is not None and not previous.closed and len(previous.lines) < LINES
         if previous is not None and not previous.closed:
-            self._close(previous)
+            self._close(previous, cycle)
+        if cut:
+            self._later_event(cycle)
         if previous is not None:
             self.previous = previous
 
         if frame_start:
             self._apply_pending()
+            timer = self.timer_lines
+            if timer is not None and timer.outstanding(cycle) and self.applied != timer.sub.config:
+                timer.config_marks.append(cycle)
+                self._forget_timer_words(cycle - LEAVE_REACH)
             frequency = 0
         else:
             frequency = 1 - self.last_frequency
@@ -318,6 +395,7 @@ class PixelModel:
                 self._error()
                 sub.flag(0)
         sub.lines.append(_Line(cycle))
+        self._later_line(sub, 0, cycle)
 
     def _start_line(self, cycle):
         sub = self.current
@@ -328,7 +406,7 @@ class PixelModel:
             # a line beyond the last one without a subframe mark
             self._error()
             if not sub.closed:
-                self._close(sub)
+                self._close(sub, cycle)
             self.accepting = False
             return False
         self._finish_line(sub)
@@ -340,7 +418,24 @@ class PixelModel:
         sub.lines.append(_Line(cycle))
         if j == LINES - 1:
             sub.timer = cycle + (cycle - sub.lines[-2].start)
+
+            # the design arms its timer for this subframe and ends the
+            # earlier one at once
+            timer = self.timer_lines
+            if timer is not None and timer.sub is not sub and timer.outstanding(cycle):
+                self._stop_timer(cycle)
+        self._later_line(sub, j, cycle)
         return True
+
+    def _later_line(self, sub, j, cycle):
+        if j >= self.half:
+            self._end_cut_lines(cycle)
+        timer = self.timer_lines
+        if timer is None or sub.index <= timer.sub.index or not timer.waiting:
+            return
+        timer.later_starts.append(cycle)
+        if j >= self.half:
+            self._later_event(cycle)
 
     def _finish_line(self, sub):
         j = len(sub.lines) - 1
@@ -369,19 +464,39 @@ class PixelModel:
             self._emit_line(sub, sub.emitted)
             sub.emitted += 1
 
-    def _close(self, sub):
+    def _close(self, sub, cycle):
         n = len(sub.lines)
         h = self.half
         self._finish_line(sub)
         if n < LINES:
             self._error()
-            sub.flag(n - min(h, n))
-        while sub.emitted < n:
-            self._emit_line(sub, sub.emitted)
-            sub.emitted += 1
+            first_timer = n - min(h, n)
+            sub.flag(first_timer)
+            while sub.emitted < first_timer:
+                self._emit_line(sub, sub.emitted)
+                sub.emitted += 1
+
+            # a cut while a complete subframe's timer lines are outstanding
+            # produces none of the cut subframe's own
+            timer = self.timer_lines
+            dropped = timer is not None and sub.index > timer.sub.index and timer.outstanding(cycle)
+            period = sub.lines[-1].start - sub.lines[-2].start if n >= 2 else 0
+            self._end_cut_lines(cycle)
+            for k, r in enumerate(range(first_timer, n)):
+                if dropped:
+                    self.dropped.append((sub.index, r, COLUMNS))
+                else:
+                    self._emit_line(sub, r, timer_start=cycle + k * period)
+            if not dropped:
+                self.cut_lines = (sub, first_timer, cycle + (n - 1 - first_timer) * period + COLUMNS - 1)
+            sub.emitted = n
+        else:
+            while sub.emitted < n - h:
+                self._emit_line(sub, sub.emitted)
+                sub.emitted += 1
+            start = sub.lines[-1].start
+            self.timer_lines = _TimerLines(sub, start, start - sub.lines[-2].start, h)
         sub.closed = True
-        complete = n == LINES and not sub.any_flagged
-        self.status.hist_valid[sub.frequency] = complete
 
     def _emit_partial(self, sub):
         # a reset in mid-line keeps the words whose window had entered
@@ -400,9 +515,109 @@ class PixelModel:
         self._emit_line(sub, r, columns, exact_length=False)
         sub.emitted = r + 1
 
+    # timer lines of a complete subframe
+
+    def _later_event(self, cycle):
+        # a later line from row h on, or a cut, starts the next timer line at
+        # once unless one is running
+        timer = self.timer_lines
+        if timer is None or not timer.waiting or not timer.outstanding(cycle) or timer.running(cycle):
+            return
+        self._fire(cycle)
+
+    def _fire(self, cycle):
+        timer = self.timer_lines
+        sub = timer.sub
+        row = LINES - timer.count + len(timer.starts)
+        timer.starts.append(cycle)
+        if len(timer.starts) == timer.count:
+            timer.end = cycle + COLUMNS - 1
+
+        # later line k writes the row slot of row LINES - 7 + k, so a line that
+        # started before this timer line leaves it reading the new pixels
+        overwriting = row - (LINES - ROW_SLOTS)
+        overwritten = overwriting < len(timer.later_starts) and timer.later_starts[overwriting] < cycle
+        if row == LINES - 1:
+            timer.valid_before = self.status.hist_valid[sub.frequency]
+        self._emit_line(sub, row, timer_start=cycle, unspecified=overwritten or bool(timer.config_marks))
+        sub.emitted = row + 1
+
+    def _timer_words(self):
+        # positions of the timer words in the output, which later words never precede
+        timer = self.timer_lines
+        index = timer.sub.index
+        first_row = LINES - timer.count
+        position = len(self.outputs)
+        found = []
+        while position > 0:
+            position -= 1
+            word = self.outputs[position]
+            if word.subframe_index < index or (word.subframe_index == index and word.row < first_row):
+                break
+            if word.subframe_index == index:
+                found.append(position)
+        return found[::-1]
+
+    def _forget_timer_words(self, first_cycle):
+        for position in self._timer_words():
+            word = self.outputs[position]
+            if word.timer_start + word.column >= first_cycle and word.mask == FULL_MASK:
+                word.mask = 0
+                self.unknown[word.row, word.column] = True
+
+    def _stop_timer(self, last_cycle):
+        # words whose centre event came after last_cycle never leave, nor do
+        # the lines that had not started
+        timer = self.timer_lines
+        timer.end = last_cycle if timer.end is None else min(timer.end, last_cycle)
+        lost = [position for position in self._timer_words()
+                if self.outputs[position].timer_start + self.outputs[position].column > last_cycle]
+        short_lines = {self.outputs[position].row for position in lost}
+        for position in reversed(lost):
+            word = self.outputs[position]
+            self.unknown[word.row, word.column] = True
+            if word.row == LINES - 1 and word.column == COLUMNS - 1 and timer.valid_before is not None:
+                self.status.hist_valid[word.frequency] = timer.valid_before
+            del self.outputs[position]
+        for position in self._timer_words():
+            word = self.outputs[position]
+            if word.row in short_lines:
+                word.exact_length = False
+
+    def _end_cut_lines(self, cycle, exact_length=True):
+        # a later line from row h on, the next cut or a reset ends the timer
+        # lines of a cut subframe, and their words from that clock on are lost
+        if self.cut_lines is None:
+            return
+        sub, first_row, last_cycle = self.cut_lines
+        self.cut_lines = None
+        if cycle > last_cycle:
+            return
+        tail = len(self.outputs)
+        while tail > 0 and self.outputs[tail - 1].subframe_index == sub.index and self.outputs[tail - 1].row >= first_row:
+            tail -= 1
+        words = self.outputs[tail:]
+        kept = [word for word in words if word.timer_start + word.column < cycle]
+        if not exact_length:
+            short_rows = {word.row for word in words if word.timer_start + word.column >= cycle}
+            for word in kept:
+                if word.row in short_rows:
+                    word.exact_length = False
+        self.outputs[tail:] = kept
+
+    def _gives_way(self, sub, r):
+        # a later subframe's line that starts while the timer lines are
+        # outstanding makes no centre event at all, so the temporal unit never
+        # gets an odd column without its even one
+        timer = self.timer_lines
+        entering = r + self.half
+        if timer is None or sub.index <= timer.sub.index or entering >= len(sub.lines):
+            return False
+        return timer.outstanding(sub.lines[entering].start)
+
     # output
 
-    def _emit_line(self, sub, r, columns=COLUMNS, exact_length=True):
+    def _emit_line(self, sub, r, columns=COLUMNS, exact_length=True, timer_start=None, unspecified=False):
         h = self.half
         config = sub.config
         f = sub.frequency
@@ -410,45 +625,54 @@ class PixelModel:
         if line.front is None:
             self._front(sub, line)
         flagged = r >= sub.flag_from
-        if flagged and not sub.any_flagged:
-            sub.any_flagged = True
-            self.status.hist_valid[f] = False
         if r in sub.short_rows:
             exact_length = False
         if r in sub.unspecified_rows:
             columns = min(columns, max(len(sub.lines[r + h].taps) - h, 0))
+            unspecified = True
+        if self._gives_way(sub, r):
+            self.dropped.append((sub.index, r, COLUMNS))
+            return
+        if flagged:
+            self.status.hist_valid[f] = False
         cycles = line.cycles + [None] * (COLUMNS - len(line.cycles))
         centre_i, centre_q, centre_a, motion, saturated = line.front
 
         if flagged:
             data = np.ones(COLUMNS, dtype=np.int64)
-            mask = FLAGGED_MASK
+            masks = [FLAGGED_MASK] * COLUMNS
         else:
-            mask = 0 if r in sub.unspecified_rows else FULL_MASK
-            data = self._temporal_line(sub, r, config, f, centre_i, centre_q, centre_a, motion, saturated, columns)
+            data, unknown = self._temporal_line(sub, r, config, f, centre_i, centre_q, centre_a, motion, saturated,
+                                                columns, unspecified)
+            masks = np.where(unknown, 0, FULL_MASK).tolist()
 
-        first = True
         words = data.tolist()
+        exempt = timer_start is not None
         for c in range(columns):
             self.outputs.append(
                 OutputWord(
                     words[c],
-                    first and r == 0 and sub.frame_start,
-                    first and r == 0,
-                    first,
+                    c == 0 and r == 0 and sub.frame_start,
+                    c == 0 and r == 0,
+                    c == 0,
                     sub.index,
                     f,
                     r,
                     c,
                     flagged,
                     cycles[c],
-                    mask,
+                    masks[c],
                     exact_length,
+                    timer_start,
+                    exempt,
                 )
             )
-            first = False
 
-    def _temporal_line(self, sub, r, config, f, centre_i, centre_q, centre_a, motion, saturated, columns):
+        # the last word of a complete subframe without a flagged line
+        if r == LINES - 1 and len(sub.lines) == LINES and not flagged and columns == COLUMNS:
+            self.status.hist_valid[f] = True
+
+    def _temporal_line(self, sub, r, config, f, centre_i, centre_q, centre_a, motion, saturated, columns, unspecified):
         h = self.half
         i_filtered = centre_i << 4
         q_filtered = centre_q << 4
@@ -490,9 +714,18 @@ class PixelModel:
             | invalid.astype(np.int64)
         )
 
+        # with both valid flags clear the read fields do not matter, so the
+        # write makes the history known again
+        if valid0 or valid1:
+            unknown = self.unknown[r].copy()
+        else:
+            unknown = np.zeros(COLUMNS, dtype=bool)
+        unknown |= unspecified
+        self.unknown[r, :columns] = unknown[:columns]
+
         for name, values in zip(("phase0", "phase1", "age0", "age1", "conf"), new):
             memory[name][r, :columns] = values[:columns]
-        return data
+        return data, unknown
 
     # helpers for checks
 

@@ -623,3 +623,258 @@ def test_run_matches_clock_by_clock():
         [(w.data, w.row, w.column, w.input_cycle, w.flagged) for w in slow.outputs]
     assert fast.status == slow.status
     assert fast.cycle == slow.cycle == len(stream)
+
+
+# timer lines of a complete subframe followed early by the next
+
+def lines_stream(lines, tail=3000):
+    # lines are (start, frame mark, subframe mark, taps of the line's pixels)
+    end = max(start + len(taps) for start, _, _, taps in lines) + tail
+    valid = np.zeros(end, dtype=bool)
+    frame_start = np.zeros(end, dtype=bool)
+    subframe_start = np.zeros(end, dtype=bool)
+    line_start = np.zeros(end, dtype=bool)
+    stream_taps = np.zeros((end, 4), dtype=np.int64)
+    for start, frame, subframe, taps in lines:
+        valid[start:start + len(taps)] = True
+        stream_taps[start:start + len(taps)] = taps
+        line_start[start] = True
+        frame_start[start] = frame
+        subframe_start[start] = subframe or frame
+    return scene.Stream(valid, frame_start, subframe_start, line_start, stream_taps)
+
+
+def subframe_lines(start, frequency, count, spacing=COLUMNS + 8, frame=False, last_period=None, pixels=COLUMNS):
+    result = []
+    clock = start
+    for row in range(count):
+        result.append((clock, frame and row == 0, row == 0, FLAT[frequency][row][:pixels]))
+        clock += last_period if last_period is not None and row == count - 2 else spacing
+    return result
+
+
+def complete_pair(window_size, last_period):
+    # a legal f0 subframe, then A (f1, complete) whose last line period is
+    # last_period; returns the lines and the start of A's line 171
+    h = (window_size - 1) // 2
+    period = COLUMNS + 8
+    first = subframe_lines(16, 0, LINES, frame=True)
+    a_start = first[-1][0] + (h + 2) * period
+    second = subframe_lines(a_start, 1, LINES, last_period=last_period)
+    return first + second, second[-1][0]
+
+
+def stream_until(stream, end):
+    return scene.Stream(stream.valid[:end], stream.frame_start[:end], stream.subframe_start[:end],
+                        stream.line_start[:end], stream.taps[:end])
+
+
+def a_reference(lines, config):
+    # A followed by nothing gives every word of A
+    return run(lines_stream(lines), config)
+
+
+def words_of(model, subframe):
+    return [(w.row, w.column, w.data, w.mask) for w in model.outputs if w.subframe_index == subframe]
+
+
+def check_a_whole(model, reference):
+    assert words_of(model, 1) == words_of(reference, 1)
+    last_a = max(n for n, w in enumerate(model.outputs) if w.subframe_index == 1)
+    assert all(w.subframe_index <= 1 for w in model.outputs[:last_a])
+
+
+@pytest.mark.parametrize("window_size", [3, 5, 7])
+def test_early_subframe_before_timer_line(window_size):
+    # B starts 4 clocks after A's last line and its lines follow without
+    # blanking, so B's line h comes before A's first timer line is due
+    config = Config(window_size=window_size)
+    h = config.half
+    lines, t = complete_pair(window_size, 1000)
+    early = subframe_lines(t + 228, 0, 12, spacing=COLUMNS)
+    model = run(lines_stream(lines + early), config)
+    check_a_whole(model, a_reference(lines, config))
+
+    b = lines_of(model, 2)
+    assert sorted(b) == list(range(h, 11 - h))
+    assert all(len(words) == COLUMNS and words[0].line_start for words in b.values())
+    assert not any(w.subframe_start for words in b.values() for w in words)
+    assert all(w.flagged for words in b.values() for w in words)
+    assert model.dropped == [(2, r, COLUMNS) for r in range(h)]
+
+    timer_rows = {w.row: w for w in model.outputs if w.subframe_index == 1 and w.column == 0 and w.row >= LINES - h}
+    assert [timer_rows[r].timer_start for r in sorted(timer_rows)] == [t + 228 + COLUMNS * (h + k) for k in range(h)]
+    assert all(w.latency_exempt == (w.row >= LINES - h) for w in model.outputs if w.subframe_index == 1)
+    assert model.status.format_error
+    assert model.status.hist_valid == [False, True]
+
+
+@pytest.mark.parametrize("window_size", [3, 5, 7])
+def test_early_line_during_timer_line(window_size):
+    # A keeps its regular period, and B's line h starts 8h - 4 clocks before
+    # the end of A's last timer line, so B's row 0 is dropped whole
+    config = Config(window_size=window_size)
+    h = config.half
+    period = COLUMNS + 8
+    lines, t = complete_pair(window_size, period)
+    early = subframe_lines(t + 228, 0, 12, spacing=COLUMNS)
+    model = run(lines_stream(lines + early), config)
+    check_a_whole(model, a_reference(lines, config))
+
+    b = lines_of(model, 2)
+    assert sorted(b) == list(range(1, 11 - h))
+    assert all([w.column for w in words] == list(range(COLUMNS)) and words[0].line_start for words in b.values())
+    assert not any(w.subframe_start for words in b.values() for w in words)
+    assert model.dropped == [(2, 0, COLUMNS)]
+    starts = sorted({w.timer_start for w in model.outputs if w.subframe_index == 1 and w.timer_start is not None})
+    assert starts == [t + period * (k + 1) for k in range(h)]
+
+
+CUT_TIMER_STARTS = {3: [452], 5: [452, 916], 7: [452, 976, 1380]}
+
+
+@pytest.mark.parametrize("window_size", [3, 5, 7])
+def test_cut_while_timer_lines_outstanding(window_size):
+    # B has one line and C's mark cuts it while A's timer lines are out, so
+    # B leaves no word, and the cut starts A's next timer line
+    config = Config(window_size=window_size)
+    h = config.half
+    lines, t = complete_pair(window_size, 524)
+    single = subframe_lines(t + 228, 0, 1)
+    third = subframe_lines(t + 452, 1, 10)
+    model = run(lines_stream(lines + single + third), config)
+    check_a_whole(model, a_reference(lines, config))
+
+    assert lines_of(model, 2) == {}
+    assert model.status.format_error
+    assert (2, 0, COLUMNS) in model.dropped
+    starts = sorted({w.timer_start for w in model.outputs if w.subframe_index == 1 and w.timer_start is not None})
+    assert starts == [t + offset for offset in CUT_TIMER_STARTS[window_size]]
+    c = lines_of(model, 3)
+    assert min(c) == h - 1
+    assert all(len(words) == COLUMNS and not words[0].flagged for words in c.values())
+
+
+@pytest.mark.parametrize("window_size", [3, 5, 7])
+def test_early_frame_mark_hist_valid(window_size):
+    config = Config(window_size=window_size)
+    lines, t = complete_pair(window_size, 524)
+
+    # B leaves flagged words: A's last word sets f1, then B's first clears f0
+    early = subframe_lines(t + 228, 0, 12, spacing=COLUMNS, frame=True)
+    model = run(lines_stream(lines + early), config)
+    assert model.status.hist_valid == [False, True]
+    check_a_whole(model, a_reference(lines, config))
+
+    # B leaves no word, so f0 keeps its bit
+    single = subframe_lines(t + 228, 0, 1, frame=True)
+    third = subframe_lines(t + 452, 1, 10)
+    model = run(lines_stream(lines + single + third), config)
+    assert lines_of(model, 2) == {}
+    assert model.status.hist_valid == [True, True]
+    assert model.status.format_error
+
+
+@pytest.mark.parametrize("window_size", [3, 5, 7])
+def test_early_frame_mark_changes_configuration(window_size):
+    config = Config(window_size=window_size)
+    h = config.half
+    lines, t = complete_pair(window_size, 524)
+    early = subframe_lines(t + 228, 0, 12, spacing=COLUMNS, frame=True)
+    stream = lines_stream(lines + early)
+    model = PixelModel(config)
+    middle = int(np.flatnonzero(stream.line_start)[LINES + 100])
+    model.run(stream_until(stream, middle))
+    model.set_config(Config(window_size=window_size, blend_shift=3))
+    for cycle in range(middle, len(stream)):
+        model.clock(*next_cycle(stream, cycle))
+    a = lines_of(model, 1)
+    assert sorted(a) == list(range(LINES))
+    assert all(w.mask == 0 for r in range(LINES - h, LINES) for w in a[r])
+    assert all(w.mask == 0xFFFFFFFF for r in range(LINES - h) for w in a[r])
+
+
+OVERWRITTEN_ROWS = {3: [], 5: [171], 7: [170, 171]}
+
+
+@pytest.mark.parametrize("window_size", [3, 5, 7])
+def test_overwritten_row_slot(window_size):
+    # B's lines of 40 pixels come every 48 clocks, so at 5x5 and 7x7 B's line
+    # 6 writes the slot of row 171 before A's timer line of that row reads it
+    config = Config(window_size=window_size)
+    h = config.half
+    lines, t = complete_pair(window_size, 524)
+    early = subframe_lines(t + 228, 0, 16, spacing=48, pixels=40)
+    model = run(lines_stream(lines + early), config)
+    a = lines_of(model, 1)
+    assert sorted(a) == list(range(LINES))
+    unknown = [r for r in range(LINES - h, LINES) if all(w.mask == 0 for w in a[r])]
+    assert unknown == OVERWRITTEN_ROWS[window_size]
+    assert all(w.mask == 0xFFFFFFFF for r in range(LINES) if r not in unknown for w in a[r])
+
+
+def test_reset_during_timer_line():
+    # a pixel reset in A's first timer line keeps its words so far and drops the rest
+    config = Config(window_size=5)
+    lines, t = complete_pair(5, 1000)
+    early = subframe_lines(t + 228, 0, 12, spacing=COLUMNS)
+    stream = lines_stream(lines + early)
+    model = run(stream_until(stream, t + 700), config)
+    model.reset()
+    a = lines_of(model, 1)
+    assert sorted(a) == list(range(LINES - 1))
+    assert [w.column for w in a[LINES - 2]] == list(range(24))
+    assert not any(w.exact_length for w in a[LINES - 2])
+    assert lines_of(model, 2) == {}
+
+
+@pytest.mark.parametrize("window_size", [3, 5, 7])
+def test_legal_vertical_blanking_unchanged(window_size):
+    # B at the shortest legal blanking, with a shorter line period than A's
+    config = Config(window_size=window_size)
+    h = config.half
+    lines, t = complete_pair(window_size, 300)
+    later = subframe_lines(t + (h + 2) * 300, 0, 10, spacing=COLUMNS + 8)
+    model = run(lines_stream(lines + later), config)
+    alone = run(lines_stream(lines + [(start + 5000, f, s, taps) for start, f, s, taps in later]), config)
+    assert not model.status.format_error
+    assert model.dropped == []
+    assert [(w.subframe_index, w.row, w.column, w.data, w.line_start, w.input_cycle) for w in model.outputs] == \
+        [(w.subframe_index, w.row, w.column, w.data, w.line_start, w.input_cycle - (5000 if w.subframe_index == 2 else 0))
+         for w in alone.outputs]
+    starts = sorted({w.timer_start for w in model.outputs if w.subframe_index == 1 and w.timer_start is not None})
+    assert starts == [t + 300 * (k + 1) for k in range(h)]
+
+
+def test_next_subframe_ends_cut_timer_lines():
+    # X is cut after 50 lines at C's mark, and C's line 2 comes while X's
+    # second timer line runs, which loses its last 8 words
+    config = Config(window_size=5)
+    period = COLUMNS + 8
+    first = subframe_lines(16, 0, LINES, frame=True)
+    cut = subframe_lines(first[-1][0] + 4 * period, 1, 50)
+    mark = cut[-1][0] + period
+    model = run(lines_stream(first + cut + subframe_lines(mark, 0, 8, spacing=COLUMNS)), config)
+    x = lines_of(model, 1)
+    assert sorted(x) == list(range(50))
+    assert len(x[48]) == COLUMNS and len(x[49]) == COLUMNS - 8
+    assert all(w.flagged and w.latency_exempt for r in (48, 49) for w in x[r])
+    assert x[49][0].timer_start == mark + period
+
+
+def test_frame_mark_during_timer_line():
+    # the mark comes 68 clocks into A's timer line, so only the words that can
+    # leave after it (centre event at most 40 clocks before) are not specified
+    config = Config(window_size=3)
+    lines, t = complete_pair(3, COLUMNS + 8)
+    stream = lines_stream(lines + subframe_lines(t + 300, 0, 6, frame=True))
+    model = PixelModel(config)
+    middle = int(np.flatnonzero(stream.line_start)[LINES + 100])
+    model.run(stream_until(stream, middle))
+    model.set_config(Config(window_size=3, blend_shift=3))
+    for cycle in range(middle, len(stream)):
+        model.clock(*next_cycle(stream, cycle))
+    row = lines_of(model, 1)[LINES - 1]
+    assert row[0].timer_start == t + COLUMNS + 8
+    assert [w.column for w in row if w.mask == 0] == list(range(28, COLUMNS))
+    assert model.unknown[LINES - 1].sum() == COLUMNS - 28
