@@ -87,7 +87,7 @@ Under legal input timing the line ``h`` of a subframe starts at least
 ``(h + 2) * L + h * L'`` clocks after line 171 of the previous one (``L'``
 being its own line period), when the previous subframe's timer lines are
 out. When the next subframe comes earlier, the timer lines of a complete
-subframe ``S`` still all leave, and later subframes give way to them. Let
+subframe ``S`` still leave, and later subframes give way to them. Let
 ``t`` be the clock at which line 171 of ``S`` starts. A later subframe is
 any subframe whose mark comes after ``t``, and ``S``'s timer lines are
 outstanding from clock ``t + 1`` to the clock of the last word (column
@@ -108,19 +108,29 @@ outstanding from clock ``t + 1`` to the clock of the last word (column
   vertical blanking is flagged whole.
 * A cut while ``S``'s timer lines are outstanding produces none of the cut
   subframe's timer lines. It still sets ``FORMAT_ERROR``.
-* Every line of ``S`` leaves before any word of a later subframe.
+* Every word of ``S`` leaves before any word of a later subframe.
 * At 5x5 and 7x7 the ``k``-th line taken after line 171 of ``S`` (``k = 0``
   for the first, counted across later subframes) writes the row slot of
   ``S``'s row ``165 + k``. If that line starts before the timer line of
   the same row, the words of that timer line are not specified. This needs
   later lines less than 224 clocks apart, which are flagged, and cannot
   happen at 3x3.
+* A pixel of a later line with row index ``W`` or more reads the pixel
+  that leaves its column window from the row buffer. It uses the read
+  port that the word made on the clock before by a running timer line of
+  ``S`` needs as well, and when both columns are even or both are odd the
+  pixel's read wins and that word is not specified. This also needs later
+  lines less than 224 clocks apart.
 * A pixel-domain reset drops the timer lines that have not started and
   ends a running one.
-* If a later subframe reaches its own line 171 while ``S``'s timer lines
-  are outstanding, the words of ``S``'s timer lines from that clock on are
-  not specified, and neither is whether they leave. This needs lines of
-  one or two clocks.
+* A later subframe that starts its own line 171 at clock ``E`` while
+  ``S``'s timer lines are outstanding arms the timer for itself, and
+  ``S``'s timer lines end at ``E``. A running timer line that started at
+  ``F`` leaves columns 0 to ``E - F - 1`` only, and the timer lines that
+  have not started are dropped. ``S``'s timer lines count as outstanding
+  up to and including ``E``, so that line 171 gives way as well. The timer
+  lines of the later subframe then follow as for any complete subframe.
+  This needs lines of one or two clocks.
 
 For example, at 3x3 a later subframe that starts 4 clocks after the end
 of ``S``'s line 171 and sends its lines without blanking starts its line 1

@@ -336,6 +336,7 @@ class PixelModel:
             return
         line = sub.lines[-1]
         take = max(min(COLUMNS - line.count, count), 0)
+        self._read_port_taken(sub, first, line.count, take)
         line.taps.extend(taps[:take])
         line.cycles.extend(range(first, first + take))
         previous = line.count
@@ -359,6 +360,7 @@ class PixelModel:
                 if not sub.closed:
                     sub.flag(len(sub.lines) - self.half)
             return
+        self._read_port_taken(sub, cycle, line.count - 1, 1)
         line.taps.append(taps)
         line.cycles.append(cycle)
 
@@ -419,11 +421,13 @@ class PixelModel:
         if j == LINES - 1:
             sub.timer = cycle + (cycle - sub.lines[-2].start)
 
-            # the design arms its timer for this subframe and ends the
-            # earlier one at once
+            # the timer is armed again for this subframe, so the earlier
+            # one's words from this clock on are lost, while this line
+            # still counts as starting inside its outstanding time
             timer = self.timer_lines
             if timer is not None and timer.sub is not sub and timer.outstanding(cycle):
-                self._stop_timer(cycle)
+                self._stop_timer(cycle - 1)
+                timer.end = cycle
         self._later_line(sub, j, cycle)
         return True
 
@@ -562,6 +566,21 @@ class PixelModel:
         for position in self._timer_words():
             word = self.outputs[position]
             if word.timer_start + word.column >= first_cycle and word.mask == FULL_MASK:
+                word.mask = 0
+                self.unknown[word.row, word.column] = True
+
+    def _read_port_taken(self, sub, first, column, count):
+        # a later pixel from row W on reads its leaving row on the port that
+        # the timer word of the clock before needs for its centre pixel, and
+        # wins when both columns have the same parity
+        timer = self.timer_lines
+        if (timer is None or sub.index <= timer.sub.index or len(sub.lines) <= self.window_size or count <= 0
+                or not timer.starts or not timer.running(first - 1)):
+            return
+        for position in self._timer_words():
+            word = self.outputs[position]
+            offset = word.timer_start + word.column + 1 - first
+            if 0 <= offset < count and (column + offset - word.column) % 2 == 0 and not word.flagged:
                 word.mask = 0
                 self.unknown[word.row, word.column] = True
 

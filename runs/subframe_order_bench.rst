@@ -52,7 +52,8 @@ run                         L        B's line 1, or the variant       dropped   
 ``timer_plus_224``          232      t + L + 224, mark at t + 224     nothing          pass     pass
 ``vblank_edge``             232      mark at t + 3L, then t + 3L - 1  nothing          pass     pass
 ``cut_pending``             1,800    one-line B cut at t + 700        B's timer line   fail     pass
-``cut_running``             600      one-line B cut at t + 700        B's timer line   fail     pass
+``cut_running``             600      one-line B cut at t + 700, then  B's timer line,  fail     pass
+                                     D and E (below)                  E's rows 0-170
 ``frame_mark``              500      frame mark, t + L + 100          B's row 0        fail     pass
 ==========================  =======  ===============================  ===============  =======  =======
 
@@ -114,15 +115,66 @@ and the reset), and reported ``rtl_simulation_s=8.766``. The verdict was
 ``SIGNOFF PARTIAL``, because the other checks were not run. The design
 file is not part of the repository.
 
+Mutant 101
+----------
+
+Mutation testing of the 1.2 RTL left mutant 101 alive. It holds the term
+``!arm_full`` at 1 in ``abort = later_line & !(outstanding & !arm_full)``
+of the patched frame timing. A later subframe that starts its own line
+171 while A's timer line runs then lets that timer line make one more
+word, on the clock of that line start. The specification called the case
+unspecified, so no run could tell the two apart. It is now specified
+(section "Early next subframe"): A's timer words from that clock on are
+dropped, the line still gives way, and the timer lines of the later
+subframe follow as for any complete subframe. The design is unchanged.
+
+``cut_running`` now goes on after its pair, so the bench keeps 12 runs.
+After a STATUS read (``0407``), the mark of a complete f0 subframe D with
+L = 600 cuts C. D's line 171 starts at t', and the mark of E comes at
+t' + 228. E's 172 lines are one pixel each without blanking, so E's line
+1 starts D's timer line at t' + 229 and E's line 171 ends it at t' + 399,
+after 170 words. E's rows 0 to 170 are dropped, E's own timer line (row
+171, flagged) starts at t' + 400, and an 8-line subframe F follows at
+t' + 631. STATUS reads ``0703`` at the end. D's last word never leaves,
+but ``hist_valid[0]`` was already set, so the read cannot show that.
+
+The bench needed two changes for this pair. A line record now carries
+its length and an open-end bit (bit 96, which held the first column,
+always 0), and the testbench allows both only on timer lines. D's row 171
+is a timer line of 170 words, and E's row 171 follows E's short line 171,
+so it may end early. The first run on the 1.2 RTL also failed on the data
+of D's row 171, at every even column from 2 on. E's pixels from row 3 on
+read the leaving row on the row-buffer port that the timer word of the
+clock before needs, and the leaving read wins when both columns have the
+same parity. The specification and the model had missed this, and now
+state it, so 84 of D's 170 words are not specified. The generator works
+out the same columns from its own timing.
+
+On the 1.2 RTL ``tests/order_bench.sh`` passed all 12 runs, with no
+missing or unexpected word, in 6.8 s of Verilator processor time (1.1 s
+for ``cut_running``, from the runs' logs). With ``RTL_FILES`` set to the
+files of ``design_fix.json`` and a copy of the patched frame timing that
+holds the mutation, ``cut_running`` fails and the other 11 runs pass::
+
+    FAIL cut_running (1.3 s, exit 0)
+      error: 1429277.1 ns: unexpected depth word 00019a81 (marks 000) at step 125066; next is (0, 171) of subframe 5 at 125067
+    ORDER BENCH FAIL: 1 of 12 runs failed on design_fix.json's files
+
+Step 125066 is t' + 399 + h + P, the extra word of column 170. On the
+1.1 RTL the same 10 runs fail as before. The figures in the Results
+section and the ``signoff run --only design,bench`` result predate the
+second pair and were not run again.
+
 Not checked
 -----------
 
 The bench is built at 3x3 only, so the row-slot rule for 5x5 and 7x7 and
 the case of a changed configuration applied by an early frame mark are not
-exercised, and nor are a pixel reset during the timer lines, a cut after
-A's lines are out or a later subframe that reaches its own line 171 while
-A's lines are outstanding (unspecified). At 3x3 with legal horizontal
+exercised, and nor are a pixel reset during the timer lines or a cut
+after A's lines are out. At 3x3 with legal horizontal
 blanking at most B's row 0 can be dropped, so no run drops two rows. A
 shift of every word by the same number of clocks is caught only by the
 latency bound, because P comes from the first word. The bench has not
-run on a gate netlist or under mutation.
+run on a gate netlist, and of the mutants only 101 was run against it.
+The read-port rule is checked on the RTL only in ``cut_running``, where
+all the contending pixels are in column 0.

@@ -111,6 +111,7 @@ module subframe_order_tb;
   int unsigned word_count = 0;
   int unsigned total_steps = 0;
   int unsigned broken_records = 0;
+  int unsigned record_words = 0;
   logic [7:0]  node_address = 8'h21;
   logic        loaded = 1'b0;
 
@@ -170,20 +171,24 @@ module subframe_order_tb;
     total_steps = header[6];
     node_address = header[7][7:0];
 
-    // a later line leaves whole or not at all, so every expected line is whole and starts with its marks
+    // a later line leaves whole or not at all, so every expected line starts with its marks, and only
+    // a timer line (no latency bound) may be shorter than 224 words or end early
     broken_records = 0;
+    record_words = 0;
     for (int i = 0; i < line_count; i++) begin
-      if (lines[i][104:96] != '0 || lines[i][113:105] != 9'(COLUMNS) || !lines[i][122] ||
+      if (lines[i][104:97] != '0 || lines[i][113:105] == '0 || lines[i][113:105] > 9'(COLUMNS) ||
+          ((lines[i][113:105] != 9'(COLUMNS) || lines[i][96]) && lines[i][95:64] != '0) || !lines[i][122] ||
           lines[i][123] != (lines[i][121:114] == '0) || (lines[i][124] && !lines[i][123]))
         broken_records++;
+      record_words += lines[i][113:105];
     end
 
     if (pixel_program[header[2] - 1][63:60] != PIXEL_END || ring_program[header[3] - 1][63:60] != RING_END) begin
       $display("error: %s programs do not end in END", folder);
       $display("BENCH FAIL");
       $finish;
-    end else if (broken_records != 0 || word_count != line_count * COLUMNS) begin
-      $display("error: %s holds %0d line records that are not whole lines with their marks", folder, broken_records);
+    end else if (broken_records != 0 || word_count != record_words) begin
+      $display("error: %s holds %0d line records that break the record rules", folder, broken_records);
       $display("BENCH FAIL");
       $finish;
     end else begin
@@ -232,6 +237,15 @@ module subframe_order_tb;
     return lines[index][95:64];
   endfunction
 
+  function automatic int unsigned record_count(input int unsigned index);
+    return int'(lines[index][113:105]);
+  endfunction
+
+  // the line may end early, because a short input line enters it
+  function automatic logic record_open(input int unsigned index);
+    return lines[index][96];
+  endfunction
+
   function automatic int unsigned record_row(input int unsigned index);
     return int'(lines[index][121:114]);
   endfunction
@@ -256,6 +270,7 @@ module subframe_order_tb;
   int unsigned masked_words = 0;
   int unsigned missing_words = 0;
   int unsigned extra_words = 0;
+  int unsigned open_words = 0;
 
   function automatic int unsigned expected_step();
     return record_anchor(line_index) + column + int'(latency);
@@ -266,13 +281,17 @@ module subframe_order_tb;
     column = 0;
   endtask
 
-  // the rest of a line whose word did not come is counted as missing
+  // the rest of a line whose word did not come is counted as missing, unless the line may end early
   task automatic skip_record(input int unsigned now);
     int unsigned left;
-    left = COLUMNS - column;
-    fail($sformatf("word (%0d, %0d) of subframe %0d missing at step %0d; %0d words of the line skipped", column,
-                   record_row(line_index), record_subframe(line_index), now, left));
-    missing_words += left;
+    left = record_count(line_index) - column;
+    if (record_open(line_index)) begin
+      open_words += left;
+    end else begin
+      fail($sformatf("word (%0d, %0d) of subframe %0d missing at step %0d; %0d words of the line skipped", column,
+                     record_row(line_index), record_subframe(line_index), now, left));
+      missing_words += left;
+    end
     word_pointer += left;
     next_record();
   endtask
@@ -317,7 +336,7 @@ module subframe_order_tb;
     compared_words++;
     word_pointer++;
     column++;
-    if (column == COLUMNS) next_record();
+    if (column == record_count(line_index)) next_record();
   endtask
 
   task automatic check_depth(input int unsigned now);
@@ -699,6 +718,7 @@ module subframe_order_tb;
              masked_words, line_count);
     $display("missing words %0d, unexpected words %0d, status reads %0d, ring packets taken %0d", missing_words,
              extra_words, status_reads, ring_packets);
+    if (open_words != 0) $display("words not sent at the end of lines that may end early %0d", open_words);
     if (min_margin != (1 << 30)) $display("smallest latency margin %0d clocks", min_margin);
     if (error_count != 0) $display("BENCH FAIL");
     else $display("BENCH PASS");

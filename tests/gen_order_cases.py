@@ -32,6 +32,11 @@ QUIET = 1000
 
 
 class OrderCase(Case):
+    def __init__(self, name):
+        super().__init__(name)
+        self.short_lines = set()
+        self.pixels = {}
+
     def complete(self, taps, period, frame=False, read_row=None):
         # every line at the minimum period except the last, which comes L after line 170
         index = self.subframe(taps, frame=frame, gaps={LINES - 1: period - COLUMNS}, read_row=read_row)
@@ -45,6 +50,20 @@ class OrderCase(Case):
         if index is None:
             raise CaseError(f"{self.name}: subframe at {mark} not accepted")
         return index
+
+    def burst(self, taps, mark, lines=LINES):
+        # lines of one pixel each, without blanking
+        self.idle_until(mark)
+        for row in range(lines):
+            pixel = tuple(int(value) for value in taps[row][0])
+            self._line_command([pixel], False, row == 0, True)
+            self._feed(True, False, row == 0, True, pixel)
+        current = self.model.current
+        if current is None or self.line_starts.get((current.index, 0)) != mark:
+            raise CaseError(f"{self.name}: subframe at {mark} not accepted")
+        self.short_lines.update((current.index, row) for row in range(lines))
+        self.pixels.update(((current.index, row), 1) for row in range(lines))
+        return current.index
 
     def close(self):
         for model in self.models:
@@ -74,9 +93,16 @@ class OrderCase(Case):
                 events.append(clock)
         return sorted(events)
 
+    def _rearm(self, index, first, last):
+        # the first later subframe whose own line 171 starts while the timer lines are out
+        arms = [clock for (other, row), clock in self.line_starts.items()
+                if other > index and row == LINES - 1 and first <= clock <= last]
+        return min(arms) if arms else None
+
     def _timer_lines(self):
-        # start clock of every timer line, by (subframe, row)
+        # start clock and length of every timer line, by (subframe, row)
         timers = {}
+        lengths = {}
         windows = []
         for index in sorted({index for index, _ in self.line_starts}):
             starts = self._starts(index)
@@ -96,13 +122,38 @@ class OrderCase(Case):
                     timers[(index, LINES - HALF + k)] = chosen
                     earliest = chosen + COLUMNS
                     own = chosen + period
-                windows.append((index, last + 1, earliest - 1))
+
+                # the later line 171 arms the timer again: words from its clock on are lost
+                end = earliest - 1
+                arm = self._rearm(index, last + 1, end)
+                if arm is not None:
+                    end = arm
+                    for k in range(HALF):
+                        key = (index, LINES - HALF + k)
+                        if timers[key] >= arm:
+                            del timers[key]
+                        elif timers[key] + COLUMNS > arm:
+                            lengths[key] = arm - timers[key]
+                windows.append((index, last + 1, end))
             elif index in self.cut_marks:
                 period = starts[-1] - starts[-2] if count > 1 else 0
                 lines = min(HALF, count)
                 for k in range(lines):
                     timers[(index, count - lines + k)] = self.cut_marks[index] + k * period
-        return timers, windows
+        return timers, lengths, windows
+
+    def _port_columns(self, index, start, length):
+        # a later pixel from row W on takes the read port from the timer word of the clock before it
+        # when both columns have the same parity
+        columns = set()
+        for (other, row), clock in self.line_starts.items():
+            if other <= index or row < WINDOW_SIZE:
+                continue
+            for k in range(self.pixels.get((other, row), COLUMNS)):
+                column = clock + k - 1 - start
+                if 0 <= column < length and (column - k) % 2 == 0:
+                    columns.add(column)
+        return columns
 
     def _dropped(self, windows):
         # lines of later subframes that start while a complete subframe's timer lines are out drop whole
@@ -121,7 +172,7 @@ class OrderCase(Case):
 
     def build(self):
         self._check_status_reads()
-        timers, windows = self._timer_lines()
+        timers, lengths, windows = self._timer_lines()
         dropped, cut_dropped = self._dropped(windows)
         self._check_model_drops(dropped, cut_dropped)
         outputs = self.model.outputs
@@ -145,7 +196,7 @@ class OrderCase(Case):
             if key in seen:
                 raise CaseError(f"{self.name}: line {key} leaves in two pieces")
             seen.add(key)
-            self.line_records.append(self._record(words, timers, dropped, cut_dropped))
+            self.line_records.append(self._record(words, timers, lengths, dropped, cut_dropped))
         self.windows = windows
         self.dropped_lines = len(dropped) // COLUMNS
         self.cut_dropped = cut_dropped
@@ -167,7 +218,7 @@ class OrderCase(Case):
             raise CaseError(f"{self.name}: the model drops the timer lines of {sorted(lines)}, the timer window those "
                             f"of {sorted(cut_dropped)}")
 
-    def _record(self, words, timers, dropped, cut_dropped):
+    def _record(self, words, timers, lengths, dropped, cut_dropped):
         first = words[0]
         index = first.subframe_index
         row = first.row
@@ -184,12 +235,26 @@ class OrderCase(Case):
         # the drops that the model made must be those of the timer window
         if timer and index in cut_dropped:
             raise CaseError(f"{self.name}: timer line ({index}, {row}) of a cut subframe should be dropped")
-        # every line leaves whole or not at all, and a line that leaves carries its marks
+        # a later line leaves whole or not at all, and a line that leaves carries its marks. A timer line
+        # ended by a later line 171 keeps the words before it, and an output line that a short input line
+        # enters may end early
         columns = [w.column for w in words]
         if (index, row, 0) in dropped:
             raise CaseError(f"{self.name}: line ({index}, {row}) leaves, but started while timer lines were out")
-        if columns != list(range(COLUMNS)) or not first.exact_length:
-            raise CaseError(f"{self.name}: line ({index}, {row}) leaves columns {columns[0]} to {columns[-1]}")
+        length = lengths.get((index, row), COLUMNS)
+        open_end = any((index, line) in self.short_lines for line in range(row, row + HALF + 1))
+        if open_end and not timer:
+            raise CaseError(f"{self.name}: line ({index}, {row}) follows a short line but is not a timer line")
+        if columns != list(range(length)) or first.exact_length != (length == COLUMNS and not open_end):
+            raise CaseError(f"{self.name}: line ({index}, {row}) leaves columns {columns[0]} to {columns[-1]}, "
+                            f"{'' if first.exact_length else 'not '}of exact length")
+        unknown = {w.column for w in words if w.mask == 0}
+        wanted = set()
+        if timer and not first.flagged and self._starts(index) and len(self._starts(index)) == LINES:
+            wanted = self._port_columns(index, timers[(index, row)], length)
+        if unknown != wanted:
+            raise CaseError(f"{self.name}: line ({index}, {row}) has {len(unknown)} words without contents, the read "
+                            f"port rule {len(wanted)}")
         for w in words:
             marks = (w.line_start, w.subframe_start, w.frame_start)
             wanted = (w.column == 0, w.column == 0 and row == 0, w.column == 0 and row == 0 and w.frame_start)
@@ -209,7 +274,7 @@ class OrderCase(Case):
             "anchor": anchor,
             "own_start": starts[row],
             "bound": bound,
-            "first": columns[0],
+            "open": open_end,
             "count": len(words),
             "row": row,
             "line": words[0].line_start,
@@ -224,7 +289,7 @@ class OrderCase(Case):
         records = []
         words = []
         for line in self.line_records:
-            value = line["anchor"] | line["own_start"] << 32 | line["bound"] << 64 | line["first"] << 96
+            value = line["anchor"] | line["own_start"] << 32 | line["bound"] << 64 | int(line["open"]) << 96
             value |= line["count"] << 105 | line["row"] << 114 | int(line["line"]) << 122
             value |= int(line["subframe"]) << 123 | int(line["frame"]) << 124 | (line["index"] & 7) << 125
             records.append(value)
@@ -340,26 +405,49 @@ def case_vblank_edge():
     return case
 
 
-def cut_run(name, seed, period, cut, note):
-    case, taps = opened(name, seed, 4)
+def cut_run(name, seed, period, cut, note, count=4):
+    case, taps = opened(name, seed, count)
     _, t = case.complete(taps[0], PERIOD, frame=True)
     case.vblank()
     _, t = case.complete(taps[1], period)
     case.later(taps[2], t + PERIOD, lines=1)
     case.later(taps[3], t + cut)
-    case.close()
     case.notes.append(f"A complete f0 subframe, a complete f1 subframe A with L = {period}, a one-line subframe B "
                       f"{PERIOD} clocks")
     case.notes.append(f"after A's line 171, and a subframe C whose mark at t + {cut} cuts B. {note}")
-    return case
+    return case, taps
 
 
 def case_cut_pending():
-    return cut_run("cut_pending", 71, 1800, 700, "A's timer line starts at the cut; B leaves nothing.")
+    case, _ = cut_run("cut_pending", 71, 1800, 700, "A's timer line starts at the cut; B leaves nothing.")
+    case.close()
+    return case
 
 
 def case_cut_running():
-    return cut_run("cut_running", 73, 600, 700, "A's timer line is running at the cut; B leaves nothing.")
+    case, taps = cut_run("cut_running", 73, 600, 700, "A's timer line is running at the cut; B leaves nothing.",
+                         count=7)
+
+    # status after the first pair, then a pair in which the later subframe reaches its own line 171
+    # while the timer line of the complete one runs
+    case.idle(QUIET)
+    case.ring_read(STATUS)
+    case.idle_until(int(case.ring_time) + 64)
+    period = 600
+    _, t = case.complete(taps[4], period)
+    mark = t + COLUMNS + 4
+    case.burst(taps[5], mark)
+    arm = mark + LINES - 1
+    case.later(taps[6], arm + PERIOD)
+    case.close()
+    case.notes.append(f"After a status read, C is cut by the mark of a complete subframe D with L = {period}, whose "
+                      f"line 171")
+    case.notes.append(f"starts at t'. E's mark comes at t' + {mark - t} and its 172 lines are one pixel each, so its "
+                      f"line 1 starts D's")
+    case.notes.append(f"timer line at t' + {mark + HALF - t} and its line 171 ends it at t' + {arm - t}, after "
+                      f"{arm - mark - HALF} words. A subframe F of {LATER_LINES} lines")
+    case.notes.append(f"follows at t' + {arm + PERIOD - t}.")
+    return case
 
 
 def case_frame_mark():

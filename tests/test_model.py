@@ -878,3 +878,44 @@ def test_frame_mark_during_timer_line():
     assert row[0].timer_start == t + COLUMNS + 8
     assert [w.column for w in row if w.mask == 0] == list(range(28, COLUMNS))
     assert model.unknown[LINES - 1].sum() == COLUMNS - 28
+
+
+@pytest.mark.parametrize("window_size", [3, 5, 7])
+def test_later_line_171_ends_timer_lines(window_size):
+    # B's lines are one pixel each without blanking, so its line 171 starts
+    # while A's first timer line runs; A keeps the words before that clock
+    config = Config(window_size=window_size)
+    h = config.half
+    lines, t = complete_pair(window_size, 1000)
+    mark = t + 228
+    model = run(lines_stream(lines + subframe_lines(mark, 0, LINES, spacing=1, pixels=1)), config)
+    arm = mark + LINES - 1
+    kept = arm - (mark + h)
+
+    a = lines_of(model, 1)
+    assert sorted(a) == list(range(LINES - h + 1))
+    running = a[LINES - h]
+    assert running[0].timer_start == mark + h
+    assert [w.column for w in running] == list(range(kept))
+    assert not any(w.exact_length for w in running)
+
+    # B's pixels from line W on, all in column 0, take the read port from the even words
+    port = [c for c in range(h, kept) if c % 2 == 0]
+    assert [w.column for w in running if w.mask == 0] == port
+    reference = [word for word in words_of(a_reference(lines, config), 1) if word[0] < LINES - h or
+                 (word[0] == LINES - h and word[1] < kept)]
+    words = words_of(model, 1)
+    assert [word[:2] for word in words] == [word[:2] for word in reference]
+    assert [word for word in words if word[3]] == [word for word in reference if word[:2] not in
+                                                   [(LINES - h, c) for c in port]]
+    last_a = max(n for n, w in enumerate(model.outputs) if w.subframe_index == 1)
+    assert all(w.subframe_index <= 1 for w in model.outputs[:last_a])
+
+    # B's line 171 still gives way, and its own timer lines follow at its period of one clock
+    assert model.dropped == [(2, r, COLUMNS) for r in range(LINES - h)]
+    b = lines_of(model, 2)
+    assert sorted(b) == list(range(LINES - h, LINES))
+    assert [b[r][0].timer_start for r in sorted(b)] == [arm + 1 + k for k in range(h)]
+    assert all(w.flagged for words in b.values() for w in words)
+    assert model.status.format_error
+    assert model.status.hist_valid == [False, False]
