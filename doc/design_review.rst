@@ -192,3 +192,86 @@ showed no fault.
      - ``floorplan.py`` already rounds the origin up to the next row, so
        the lane is 180.55 um.
      - ``tests/check_floorplan.py``
+
+Release 1.2 timer change
+------------------------
+
+The plan for release 1.2, in which a complete subframe keeps its last
+lines when the next subframe starts early (:doc:`spec`, early next
+subframe), was reviewed in one further pass by reading, against the
+requirements and the released specification, verification notes and RTL
+of the line timer. No flow or simulation was run for it. Times are at 3x3
+(``h = 1``), with ``A`` the complete subframe, ``t`` the start of its line
+171, ``L`` its line period and ``B`` the early subframe with period
+``L'``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R9
+     - Giving way at ``B``'s first output lines cannot save ``A``'s timer
+       line, which waits a full ``L``. With ``L = 2,000`` and ``L' = 232``,
+       ``B``'s line 6 (``t + 1,624``) writes row 171's slot of the
+       seven-row buffer before the timer reads it at ``t + 2,000``. With
+       ``L`` near 40,000, ``B``'s line 171 arms the single timer again, and
+       a cut of ``B`` does so as well.
+     - high
+     - ``A``'s pending timer lines start no later than ``B``'s line ``h``
+       or ``B``'s cut, never at ``B``'s mark itself (the locked
+       ``line_errors`` run has ``B``'s mark one clock before ``A``'s timer
+       line).
+     - subframe-order bench ``slot_reuse`` (``L = 1,800``),
+       ``timer_plus_1_long`` (``L`` near 40,000), ``cut_pending`` and
+       ``cut_running``
+   * - R10
+     - ``B``'s lines could leave before ``A``'s last line. An early frame
+       mark at ``t + 300`` with ``L' = 300`` lets ``B``'s rows 0 to 3,
+       with their marks, leave before ``A``'s row 171 at about
+       ``t + 2,030``. ``B``'s flagged rows clear ``hist_valid[0]`` and
+       ``A``'s end sets it again.
+     - medium
+     - Every line of ``A`` leaves before any line of ``B``. The
+       specification states ``B``'s first lines (dropped whole), the
+       configuration of ``A``'s timer lines after an early frame mark
+       (not specified when it changes) and ``hist_valid`` and
+       ``FORMAT_ERROR``.
+     - subframe-order bench ``frame_mark``: order of lines and marks,
+       ``STATUS`` after the pair
+   * - R11
+     - The planned sweep over ``A``'s timer line cannot fail on release
+       1.1, because ``B``'s line 1 then starts after the timer line's last
+       column. The failing starts lie before ``t + L``.
+     - medium
+     - ``B``'s mark is placed from the end of line 171 to ``(h + 2)L``,
+       at boundary points, with ``L`` short and at least 1,700, a cut of
+       ``B`` and a frame-mark variant.
+     - subframe-order bench on the release 1.1 RTL: 10 of 12 runs fail
+       (``runs/subframe_order_bench.rst``)
+   * - R12
+     - Copying the fan-in cones of the changed registers pulls in the
+       16-bit timer compare, the blanking compare and the slot logic,
+       about 500 to 700 cells against the limit of 400. A fresh flat
+       synthesis may restructure the multipliers, which ``equiv`` must
+       then prove.
+     - medium
+     - Only the gates at ``abort``, ``cut``, ``fire_due`` and the centre
+       event change, with one new register (scan-stitched, on a clock
+       leaf with a free slot), and the timer's comparators and counters
+       are reused (``eco/timer_fix.tcl``).
+     - ``frozen`` (cells added, resized, moved), ``rtl`` and ``equiv`` on
+       the fixed base
+   * - R13
+     - Two independent functional ECOs (base and south-pin) show nothing
+       of the pin ECO's size on the fixed base, and four sign-off runs in
+       series with the flow pass seven hours.
+     - medium
+     - The fixed south-pin revision is ``eco/south_pins.tcl`` run
+       unchanged on the fixed base, frozen as in release 1.1, and the
+       sign-off runs go two at a time.
+     - ``frozen`` on the fixed south-pin revision; ``make signoff``

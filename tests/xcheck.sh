@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: tests/xcheck.sh [--x-input]
-# --x-input drives ring_in_valid unknown after reset, so the check must fail
+# --x-input drives ring_in_valid unknown after reset, so the check must fail;
+# XCHECK_FIX=1 takes the patched frame timing of release 1.2 in place of rtl/'s
 set -u
 cd "$(dirname "$0")/.."
 
@@ -38,6 +39,15 @@ done
 # Icarus does not read the RTL's SystemVerilog, so Yosys elaborates it into
 # plain Verilog with the hierarchy kept; the kit models stay as they are
 sources=$(ls rtl/*.sv | grep -v paua_tdn_pkg.sv | tr "\n" " ")
+if [ "${XCHECK_FIX:-0}" = 1 ]; then
+  if [ ! -f build/fix/rtl/frame_timing.sv ]; then
+    echo "XCHECK FAIL: missing build/fix/rtl/frame_timing.sv (make fix-rtl)"
+    exit 1
+  fi
+  sources=$(echo "$sources" | sed "s|rtl/frame_timing.sv|build/fix/rtl/frame_timing.sv|")
+  build=build/tb/xcheck_fix
+  mkdir -p "$build"
+fi
 cat > "$build/elaborate.ys" <<SCRIPT
 read_slang rtl/paua_tdn_pkg.sv $sources $stubs --top paua_tdn
 hierarchy -top paua_tdn
