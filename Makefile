@@ -150,15 +150,93 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
+# release 1.2: the timer change of eco/frame_timing.patch, applied to a copy of the frozen RTL, made
+# on the routed base by eco/timer_fix.tcl, and the south-pin revision made again on the fixed base
+FIX_RTL = build/fix/rtl/frame_timing.sv
+FIX_SOURCES = $(CURDIR)/rtl/paua_tdn_pkg.sv $(filter-out %/paua_tdn_pkg.sv %/frame_timing.sv,$(abspath $(RTL))) \
+  $(CURDIR)/$(FIX_RTL)
+FIX_WORK = $(CURDIR)/build/fixsynth
+FIX_SYNTH = $(FIX_WORK)/results/ihp-sg13g2/paua_tdn/base/1_2_yosys.v
+FIX_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/paua_tdn/fix
+ECO_FIX_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/paua_tdn/ecofix
+
+.PHONY: fix-rtl fix-synth fix eco-fix
+fix-rtl: $(FIX_RTL)
+
+$(FIX_RTL): rtl/frame_timing.sv eco/frame_timing.patch
+	mkdir -p $(dir $@)
+	patch -s -o - rtl/frame_timing.sv eco/frame_timing.patch > $@
+
+$(STAMPS)/fix_synth.sha: $(RTL) $(FIX_RTL) $(CONSTRAINTS) flow/config.mk $(TOOLS) FORCE
+	$(content_stamp)
+
+# a fresh synthesis of the patched RTL, which the fixed revisions' netlists are proved equal to
+fix-synth: $(FIX_SYNTH)
+
+$(FIX_SYNTH): $(STAMPS)/fix_synth.sha
+	rm -rf $(FIX_WORK)
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FIX_WORK) \
+	  NUM_CORES=$(THREADS) VERILOG_FILES="$(FIX_SOURCES)" synth
+
+fix: $(FIX_RESULTS)/6_final.gds
+
+$(FIX_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds eco/timer_fix.tcl eco/timer_nets.py flow/antennas.tcl flow/held_nets.tcl $(CONSTRAINTS)
+	rm -rf $(FIX_RESULTS)
+	ECO_BASE=$(RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/$(CONSTRAINTS) \
+	  $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/eco/timer_fix.tcl RUN_LOG_NAME_STEM=6_0_timer_fix
+
+$(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
+	cp $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/6_final.sdc
+
+eco-fix: $(ECO_FIX_RESULTS)/6_final.gds
+
+$(ECO_FIX_RESULTS)/6_1_fill.odb: $(FIX_RESULTS)/6_final.gds eco/south_pins.tcl flow/antennas.tcl flow/held_nets.tcl $(ECO_SDC) $(CONSTRAINTS)
+	rm -rf $(ECO_FIX_RESULTS)
+	ECO_BASE=$(FIX_RESULTS)/6_final.odb ECO_SDC=$(ECO_SDC) \
+	  $(ORFS) FLOW_VARIANT=ecofix SDC_FILE=$(ECO_SDC) run RUN_SCRIPT=$(CURDIR)/eco/south_pins.tcl RUN_LOG_NAME_STEM=6_0_south_pins
+
+$(ECO_FIX_RESULTS)/6_final.gds: $(ECO_FIX_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=ecofix SDC_FILE=$(ECO_SDC) do-6_report do-gds
+	cp $(ECO_FIX_RESULTS)/6_1_fill.sdc $(ECO_FIX_RESULTS)/6_final.sdc
+
+# the new bench of the timer change, on the patched RTL
+.PHONY: order-bench
+order-bench: $(FIX_RTL)
+	ORDER_BENCH_BUILD=$(CURDIR)/build/order_bench tests/order_bench.sh
+
 # feed points of the supply nets for the IR-drop check, at the chip's strap pitch
 .PHONY: power-sources
 power-sources: $(RESULTS)/3_place.odb
 	openroad -python -exit -no_splash flow/power_sources.py $< signoff/paua_tdn.power.toml
 
-# complete sign-off, outside CI: the command on the final database, then the project's own checks
-.PHONY: signoff-run
+# complete sign-off of release 1.2, outside CI: the command on both fixed revisions, two runs at a
+# time, then the project's own checks on each; signoff-1.1 does the same for the release 1.1 pair
+.PHONY: signoff-run signoff-1.1 fix-signoff-run eco-fix-signoff-run fix-checks
 signoff:
+	$(MAKE) --no-print-directory $(ECO_FIX_RESULTS)/6_final.gds $(FIX_SYNTH)
+	$(MAKE) --no-print-directory -k -j 2 fix-signoff-run eco-fix-signoff-run THREADS=$(HALF_THREADS)
+	$(MAKE) --no-print-directory -k fix-checks
+
+signoff-1.1:
 	$(MAKE) --no-print-directory -k signoff-run clock-report scan-shift xcheck check-floorplan eco-signoff-run eco-checks
+
+HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+fix-signoff-run: $(FIX_RESULTS)/6_final.gds $(FIX_SYNTH)
+	signoff run signoff/paua_tdn_fix.toml -j $(THREADS) --record
+
+eco-fix-signoff-run: $(ECO_FIX_RESULTS)/6_final.gds $(FIX_SYNTH)
+	signoff run signoff/paua_tdn_eco_fix.toml -j $(THREADS) --record
+
+fix-checks: $(ECO_FIX_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -k clock-report scan-shift CLOCK_ODB=$(FIX_RESULTS)/6_final.odb \
+	  CLOCK_TEXT=build/clock/report_fix.txt SCAN_ODB=$(FIX_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -k clock-report scan-shift CLOCK_ODB=$(ECO_FIX_RESULTS)/6_final.odb \
+	  CLOCK_TEXT=build/clock/report_eco_fix.txt SCAN_ODB=$(ECO_FIX_RESULTS)/6_final.odb
+	XCHECK_FIX=1 bash tests/xcheck.sh
+	./tests/check_floorplan.py --eco $(FIX_RESULTS)/6_final.odb $(ECO_FIX_RESULTS)/6_final.odb
+	./tests/check_floorplan.py --self-test --eco $(FIX_RESULTS)/6_final.odb $(ECO_FIX_RESULTS)/6_final.odb
 
 signoff-run: gds
 	$(SIGNOFF) -j $(THREADS) --record
@@ -178,11 +256,14 @@ eco-checks: $(ECO_RESULTS)/6_final.gds
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
-bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+# the locked bench on the frozen RTL, and both benches, coverage and mutants on the patched RTL
+bench: $(FIX_RTL)
+	$(SIGNOFF) --only lock,design,bench -j 4 --out build/signoff/function
+	signoff run signoff/paua_tdn_fix.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_fix
 
-xcheck:
+xcheck: $(FIX_RTL)
 	bash tests/xcheck.sh
+	XCHECK_FIX=1 bash tests/xcheck.sh
 
 PLACED ?= $(RESULTS)/3_place.odb
 
@@ -193,7 +274,7 @@ check-floorplan: $(PLACED)
 early: $(PLACED)
 	$(SIGNOFF) --early $< -j $(THREADS) --out build/signoff/early
 
-function: test-model xcheck bench
+function: test-model xcheck bench order-bench
 
 layout: check-floorplan scan-shift early
 
@@ -241,11 +322,18 @@ scan-shift:
 	tests/scan_shift.sh $(SCAN_ODB)
 
 # hand-off views of each revision's final database: GDS, LEF, Liberty at each corner, netlist,
-# SPEF at each extraction corner, the SDC of each mode and the pin plan
+# SPEF at each extraction corner, the SDC of each mode and the pin plan; make views builds those
+# of release 1.2, views-base and views-eco those of release 1.1
 VIEWS = build/views
 
-.PHONY: views views-base views-eco
-views: views-base views-eco
+.PHONY: views views-base views-eco views-fix views-eco-fix
+views: views-fix views-eco-fix
+
+views-fix: $(FIX_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(FIX_RESULTS) VIEW_OUT=$(VIEWS)/fix VIEW_SDC=$(CURDIR)/$(CONSTRAINTS)
+
+views-eco-fix: $(ECO_FIX_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(ECO_FIX_RESULTS) VIEW_OUT=$(VIEWS)/eco_fix VIEW_SDC=$(ECO_SDC)
 
 views-base: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(RESULTS) VIEW_OUT=$(VIEWS)/base VIEW_SDC=$(CURDIR)/$(CONSTRAINTS)
