@@ -89,6 +89,15 @@ doc/images/routed.png: $(RESULTS)/6_final.gds flow/routed_image.tcl
 	mkdir -p doc/images
 	ROUTED_ODB=$(RESULTS)/6_final.odb ROUTED_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_image.tcl
 
+# the fixed base of release 1.2, with the cells of the timer change marked
+.PHONY: fix-image
+fix-image: doc/images/routed_fix.png
+
+doc/images/routed_fix.png: $(FIX_RESULTS)/6_final.gds flow/fix_image.tcl
+	mkdir -p doc/images
+	ROUTED_ODB=$(FIX_RESULTS)/6_final.odb ROUTED_IMAGE=$@ CLOSE_IMAGE=doc/images/timer_fix_cells.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/fix_image.tcl
+
 # clock tree, routing and GDS with the stock steps and the hooks in flow/
 cts: $(RESULTS)/4_cts.odb
 
