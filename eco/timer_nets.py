@@ -299,8 +299,9 @@ def main():
     with open(out_path, "w") as out:
         out.write("# written by eco/timer_nets.py from %s\n" % netlist_path)
         out.write("set ::timer_net(fire_due) {%s}\n" % " ".join("{%s %d}" % n for n in fire_due))
-        for key, net in (("abort", abort), ("cut", cut),
-                         ("arm_full", found["arm_full"][0]), ("new_line", found["new_line"][0])):
+        # the new gates read arm_full and new_line from the copy with the most fanout to spare
+        spare = {kind: min(found[kind], key=lambda n: len(netlist.loads[n])) for kind in ("arm_full", "new_line")}
+        for key, net in (("abort", abort), ("cut", cut), ("arm_full", spare["arm_full"]), ("new_line", spare["new_line"])):
             out.write("set ::timer_net(%s) {%s}\n" % (key, net))
         out.write("set ::timer_net(input_centre) {%s}\n" % " ".join("{%s %d}" % n for n in centre))
         for kind in ("abort", "cut"):
