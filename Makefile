@@ -89,15 +89,6 @@ doc/images/routed.png: $(RESULTS)/6_final.gds flow/routed_image.tcl
 	mkdir -p doc/images
 	ROUTED_ODB=$(RESULTS)/6_final.odb ROUTED_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_image.tcl
 
-# the fixed base of release 1.2, with the cells of the timer change marked
-.PHONY: fix-image
-fix-image: doc/images/routed_fix.png
-
-doc/images/routed_fix.png: $(FIX_RESULTS)/6_final.gds flow/fix_image.tcl
-	mkdir -p doc/images
-	ROUTED_ODB=$(FIX_RESULTS)/6_final.odb ROUTED_IMAGE=$@ CLOSE_IMAGE=doc/images/timer_fix_cells.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/fix_image.tcl
-
 # clock tree, routing and GDS with the stock steps and the hooks in flow/
 cts: $(RESULTS)/4_cts.odb
 
@@ -209,10 +200,31 @@ $(ECO_FIX_RESULTS)/6_final.gds: $(ECO_FIX_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=ecofix SDC_FILE=$(ECO_SDC) do-6_report do-gds
 	cp $(ECO_FIX_RESULTS)/6_1_fill.sdc $(ECO_FIX_RESULTS)/6_final.sdc
 
-# the new bench of the timer change, on the patched RTL
-.PHONY: order-bench
+# the fixed base of release 1.2, with the cells of the timer change marked
+.PHONY: fix-image
+fix-image: doc/images/routed_fix.png
+
+doc/images/routed_fix.png: $(FIX_RESULTS)/6_final.gds flow/fix_image.tcl
+	mkdir -p doc/images
+	ROUTED_ODB=$(FIX_RESULTS)/6_final.odb ROUTED_IMAGE=$@ CLOSE_IMAGE=doc/images/timer_fix_cells.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/fix_image.tcl
+
+# the new bench of the timer change, on the patched RTL, and on a final gate netlist (the fixed
+# base's unless ORDER_ODB names another) with the netlist and cell models that scan-shift writes
+.PHONY: order-bench order-bench-netlist
 order-bench: $(FIX_RTL)
 	ORDER_BENCH_BUILD=$(CURDIR)/build/order_bench tests/order_bench.sh
+
+ORDER_ODB ?= $(FIX_RESULTS)/6_final.odb
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_1024x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+order-bench-netlist:
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ORDER_ODB)
+	RTL_FILES="build/scan/shift/paua_tdn.v build/scan/shift/cells.v" \
+	  MODELS="$(SRAM_MODELS) tests/scan_shift_clock_gate.v" \
+	  ORDER_BENCH_BUILD=$(CURDIR)/build/order_bench_netlist tests/order_bench.sh
 
 # feed points of the supply nets for the IR-drop check, at the chip's strap pitch
 .PHONY: power-sources

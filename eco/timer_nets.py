@@ -258,6 +258,25 @@ def main():
             sys.exit("timer_nets: %s is formed only in inverted form (%s)" % (kind, net))
         return net
 
+    def main_copies(kind):
+        # positive copies in the largest tree of buffers and inverters below one root
+        best = []
+        for start, polarity in roots(kind):
+            tree, stack = [], [(start, polarity)]
+            while stack:
+                net, positive = stack.pop()
+                tree.append((net, positive))
+                for name, pin in netlist.loads[net]:
+                    cell = netlist.insts[name][0]
+                    if cell.startswith("sg13g2_buf_") or cell.startswith("sg13g2_inv_"):
+                        stack.append((netlist.outputs(name)[0], positive == cell.startswith("sg13g2_buf_")))
+            if sum(len(netlist.loads[n]) for n, p in tree) > sum(len(netlist.loads[n]) for n, p in best):
+                best = tree
+        copies = [n for n, positive in best if positive]
+        if not copies:
+            sys.exit("timer_nets: no copy of %s in its own polarity" % kind)
+        return copies
+
     def roots(kind):
         members = set(found[kind]) | set(inverted[kind])
         return [(n, n in found[kind]) for n in sorted(members) if root(n, kind) == n]
@@ -299,8 +318,10 @@ def main():
     with open(out_path, "w") as out:
         out.write("# written by eco/timer_nets.py from %s\n" % netlist_path)
         out.write("set ::timer_net(fire_due) {%s}\n" % " ".join("{%s %d}" % n for n in fire_due))
-        # the new gates read arm_full and new_line from the copy with the most fanout to spare
-        spare = {kind: min(found[kind], key=lambda n: len(netlist.loads[n])) for kind in ("arm_full", "new_line")}
+        # the new gates read arm_full and new_line from the tree of buffers and inverters on the
+        # gate that forms each for the timer, where the copy with the most fanout to spare is taken;
+        # a gate elsewhere may agree on every random value and still differ
+        spare = {kind: min(main_copies(kind), key=lambda n: len(netlist.loads[n])) for kind in ("arm_full", "new_line")}
         for key, net in (("abort", abort), ("cut", cut), ("arm_full", spare["arm_full"]), ("new_line", spare["new_line"])):
             out.write("set ::timer_net(%s) {%s}\n" % (key, net))
         out.write("set ::timer_net(input_centre) {%s}\n" % " ".join("{%s %d}" % n for n in centre))

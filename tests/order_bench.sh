@@ -22,7 +22,10 @@ for tool in verilator python3 timeout; do
   fi
 done
 
-if [ -z "${RTL_FILES:-}" ]; then
+source="$design's files"
+if [ -n "${RTL_FILES:-}" ]; then
+  source="the given files"
+else
   RTL_FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || {
     echo "ORDER BENCH FAIL: no file list in $design"
     exit 1
@@ -51,7 +54,7 @@ done
 # build
 rm -rf "$build"
 mkdir -p "$build"
-echo "building with $design's files" > "$build/files.txt"
+echo "building with $source" > "$build/files.txt"
 echo $RTL_FILES $MODELS | tr ' ' '\n' >> "$build/files.txt"
 if ! timeout 1800 verilator --binary --timing -j 3 --timescale 1ns/1ps --top-module subframe_order_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -DFUNCTIONAL \
@@ -83,8 +86,8 @@ for run in $runs; do
 done
 
 if [ $failed -ne 0 ]; then
-  echo "ORDER BENCH FAIL: $failed of $(echo $runs | wc -w) runs failed on $design's files"
+  echo "ORDER BENCH FAIL: $failed of $(echo $runs | wc -w) runs failed on $source"
   exit 1
 fi
-echo "ORDER BENCH PASS: $(echo $runs | wc -w) runs on $design's files"
+echo "ORDER BENCH PASS: $(echo $runs | wc -w) runs on $source"
 exit 0
