@@ -20,7 +20,13 @@ and every output drives 20 fF.
 Views
 -----
 
-``make views`` builds, under ``build/views/base`` and ``build/views/eco``:
+``make views`` builds the views of release 1.2, under ``build/views/fix``
+(base) and ``build/views/eco_fix`` (south-pin revision), and ``make
+views-base`` and ``make views-eco`` those of release 1.1 under
+``build/views/base`` and ``build/views/eco``. Release 1.2 changes the
+function of the frame timing (:doc:`spec`, early next subframe) with 12
+added gates and one added register, and keeps the ports, pin places,
+clock tree and outline of release 1.1. Each folder holds:
 
 =============================  ====================================================
 file                           contents

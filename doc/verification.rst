@@ -101,6 +101,81 @@ change: their setup misses lie behind weak drivers on long wires in the
 column statistics, not in the logic depth of a stage. The outline was
 fixed from this RTL's synthesized area (``doc/floorplan.rst``).
 
+Release 1.2
+-----------
+
+The timer change of release 1.2 (:doc:`spec`, early next subframe) is a
+patch to the frozen RTL (``eco/frame_timing.patch``), which ``make
+fix-rtl`` applies to a copy in ``build/fix/rtl/``; ``design_fix.json``
+names that copy. The model follows the changed specification, and
+regenerating the 90 files of the locked bench from it leaves every one
+byte for byte as it was.
+
+A second self-checking bench, ``tb/subframe_order_tb.sv``, was written
+from the changed specification by another author than the patch's. Its
+case files are ``tests/cases/order/``, written from the model by
+``tests/gen_order_cases.py``, which also works out the timer lines'
+starts and the dropped lines on its own and stops unless the model agrees.
+Each of its twelve runs streams a legal, complete subframe ``A`` and then a
+subframe ``B`` whose mark falls between the end of ``A``'s line 171 and
+``(h + 2)L`` after its start, at the points where the outcome changes.
+Only the last line period of ``A`` is long, since the timer measures that
+one alone. The bench checks every word of both subframes with its marks
+and its clock against the model, and reads ``STATUS`` over the ring after
+each pair. ``tests/order_bench.sh`` builds and runs it (``make
+order-bench``), and ``--release-1.1`` runs it on the frozen RTL.
+
+==========================  ==================================================
+run                         point
+==========================  ==================================================
+``slot_reuse``              ``L = 1,800``, ``L' = 232``: ``B``'s line 6 writes
+                            row 171's slot before ``t + L``
+``timer_minus_1``           ``B``'s line 1 one clock before ``t + L``
+                            (``L = 1,700``)
+``timer_minus_1_short``     the same at ``L = 465``
+``timer_at``                ``B``'s line 1 at ``t + L`` (``L = 500``)
+``timer_plus_1``            ``B``'s line 1 one clock into ``A``'s running
+                            timer line (``L = 465``)
+``timer_plus_1_long``       the same with ``L`` near 40,000
+``timer_plus_223``          ``B``'s line 1 on the timer line's last clock
+``timer_plus_224``          ``B``'s line 1 on the clock after it
+``vblank_edge``             ``B``'s mark at ``(h + 2)L`` and one clock earlier
+``cut_pending``             ``B`` cut by a third mark while ``A``'s timer line
+                            waits
+``cut_running``             ``B`` cut while it runs; then a later subframe
+                            whose line 171 ends a running timer line
+``frame_mark``              a frame mark in place of ``B``'s subframe mark;
+                            ``hist_valid`` after the pair
+==========================  ==================================================
+
+On the release 1.1 RTL ten of the twelve runs fail, every one on
+``A``'s row 171 (``runs/subframe_order_bench.rst``). On the patched RTL
+all twelve pass, and so do the ten runs of the locked bench.
+``XCHECK_FIX=1 tests/xcheck.sh`` runs the four-state check on the patched
+RTL. ``signoff/paua_tdn_fix.toml`` names the new bench under
+``[[extra_bench]]``, so coverage and mutants count both benches.
+
+From ``signoff run signoff/paua_tdn_fix.toml --only
+lock,design,bench,coverage,mutants`` on the patched RTL of this release:
+
+=================================  ==========  ==============
+item                               result      bar
+=================================  ==========  ==============
+locked bench, ten runs             pass        every run
+line coverage                      100%        90%
+branch coverage                    99.1%       90%
+mutants over all modules           26 of 30    26 of 30
+mutants in control logic           15 of 20    14 of 20
+=================================  ==========  ==============
+
+The locked bench alone catches 86.7% and 70%, the figures that bind at a
+release. That run drew one survivor in the changed logic (101, ``!arm_full``
+stuck at 1 in ``abort``). The specification had left the case open (a
+later subframe reaching its own line 171 while the timer lines are out).
+It is now specified and modelled, and ``cut_running`` fails on the mutant
+(``runs/subframe_order_bench.rst``). The mutant run was not repeated after
+that change.
+
 Surviving mutants
 -----------------
 

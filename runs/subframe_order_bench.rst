@@ -165,6 +165,20 @@ Step 125066 is t' + 399 + h + P, the extra word of column 170. On the
 section and the ``signoff run --only design,bench`` result predate the
 second pair and were not run again.
 
+Gate netlists
+-------------
+
+``make order-bench-netlist`` writes a final database's gate netlist and
+its cell models as ``make scan-shift`` does, and runs the bench on them
+with the SRAMs' functional models, from Verilator's random initial values
+(one start). On the fixed base and on the fixed south-pin revision of
+release 1.2 all 12 runs passed (``ORDER BENCH PASS: 12 runs on the given
+files``). On the release 1.1 base the same 10 runs fail as on its RTL::
+
+    FAIL frame_mark (2.3 s, exit 0)
+      error: 470010.8 ns: word (100, 171) of subframe 0 marks line/subframe/frame 111, expected 000
+    ORDER BENCH FAIL: 10 of 12 runs failed on the given files
+
 Not checked
 -----------
 
@@ -174,7 +188,9 @@ exercised, and nor are a pixel reset during the timer lines or a cut
 after A's lines are out. At 3x3 with legal horizontal
 blanking at most B's row 0 can be dropped, so no run drops two rows. A
 shift of every word by the same number of clocks is caught only by the
-latency bound, because P comes from the first word. The bench has not
-run on a gate netlist, and of the mutants only 101 was run against it.
+latency bound, because P comes from the first word. Of the mutants only
+101 was run against it alone; the full draw of ``signoff run
+signoff/paua_tdn_fix.toml --only coverage,mutants`` counts both benches
+together.
 The read-port rule is checked on the RTL only in ``cut_running``, where
 all the contending pixels are in column 0.

@@ -82,9 +82,9 @@ Each new cell is put into the nearest run of filler cells that is wide
 enough, next to the cells that its nets reach (4 to 20 um away), and the
 rest of that run is filled again, so no cell of the base moves. Some runs
 were filled again and then taken by a later cell, so the script's own
-count (26 fillers removed, 12 added) includes fillers of its own making;
-against the base, 20 fillers were removed and 6 added. The frozen check
-counts neither. The
+count (23 fillers removed, 12 added, on the final fixed base) includes
+fillers of its own making; against the base, 19 fillers were removed and
+8 added. The frozen check counts neither. The
 register hangs on the clock leaf
 ``clknet_leaf_12_clock_tap_west_inner_middle_flops_net``, which had 7
 sinks, and is stitched in front of ``blank_limit[17]``, a register of the
