@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 changes one behaviour of the frame timing, as a functional ECO
+on the routed base of release 1.1. In release 1.1 a complete subframe
+lost its last output line when the next subframe started inside its
+vertical blanking with a shorter line period, because that subframe's
+line ``h`` ended the line timer. Now the complete subframe's pending timer
+lines start no later than the later subframe's line ``h`` or its cut, and
+a later line that starts while they are out gives way for its whole
+length (:doc:`spec`, early next subframe). Legal input gives the same
+depth stream as release 1.1, clock for clock.
+
+The frozen RTL and flow scripts are unchanged, so ``make gds`` and
+``make eco`` still build the release 1.1 databases. The RTL change is
+``eco/frame_timing.patch``, applied to a copy, and the layout change is
+``eco/timer_fix.tcl`` on the routed base (``make fix``), followed by the
+unchanged ``eco/south_pins.tcl`` on the fixed base (``make eco-fix``).
+
+The ECO
+~~~~~~~
+
+====================================  ==============  ==================
+figure                                fixed base      fixed south-pin
+====================================  ==============  ==================
+start                                 1.1 base        fixed base
+cells added (logic, register, fill)   21 (12 gates, the register, 8 fill cells)        36
+cells removed                         19 fill cells        0
+cells resized or moved                0               0
+added register                        ``giving_way``  -
+clock tree                            one sink added  unchanged
+====================================  ==============  ==================
+
+The twelve gates sit at the timer's decisions: ``abort``, ``cut`` and
+``fire_due``, found in the gate netlist by simulation against the RTL's
+expressions (``eco/timer_nets.py``), and the two gates that form the
+centre event. The timer's 16-bit compare, its counters and the slot
+logic are reused as they are. ``runs/timer_fix.rst`` gives the cells and
+the runs.
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+In this session the release 1.1 base was rebuilt with ``make gds`` from an
+empty build folder and ``signoff run signoff/paua_tdn.toml`` gave SIGNOFF
+PASS on it (30 checks). On both fixed revisions the project's own checks
+passed: the clock report (``pix_clk`` insertion 2.769 ns, skew 0.538 ns,
+``ring_clk`` 0.902 and 0.095 ns, as in release 1.1, with 6,913 sinks),
+scan shift through all nine chains, the four-state check on the patched
+RTL, the ECO's macro places and pin sides, and the subframe-order bench
+on the gate netlist. ``signoff run`` of the fixed base had passed 25
+checks, ``equiv``, ``rtl``, ``gatesim``, ``frozen``, ``slack``,
+``electrical``, ``clocks``, ``power`` and ``routing`` among them, when
+this was written; its remaining checks and the fixed south-pin
+revision's run were still going, so release 1.2 is not signed off in
+these notes.
+
+Open in 1.2
+~~~~~~~~~~~
+
+* Sign-off of both fixed revisions, and ``signoff run --release`` on each,
+  had not finished.
+* No single ``make signoff`` from a clean checkout was run for this
+  release.
+* The kit's extra DRC rules, as in 1.0 and 1.1.
+* The other open items are in the README.
+
 Release 1.1
 -----------
 

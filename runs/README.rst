@@ -369,3 +369,53 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck; extra rules not run)
      - 1,059,220 um2 cells, 56.8%; 90.51 mW, clock 15.95 mW; pix_clk skew 0.538, insertion 2.769 (extracted)
      - :doc:`clock_power`
+   * - subframe-order bench on the release 1.1 and the patched RTL
+     - 433e9b3 to cc7a3d7 (RTL 41e0820 with ``eco/frame_timing.patch``)
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10 of 12 runs fail on 1.1, 12 of 12 pass on the patch; mutant 101 caught by ``cut_running``
+     - :doc:`subframe_order_bench`
+   * - ``equiv`` of the 1.1 synthesized netlist against a fresh synthesis of the patched RTL
+     - 2499ab6 (patched RTL)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,800 of 6,890 registers, every output and macro input proved; the 90 others all in the frame timing
+     - :doc:`timer_fix`
+   * - first fixed base (``make fix``)
+     - 1d1072d
+     - ECO routed, ``signoff run`` stopped after most checks
+     - passed (``slack``)
+     - -
+     - passed
+     - 0
+     - 0 router violations
+     - ``electrical`` fails: one buffer drives 10 loads (limit 8)
+     - :doc:`timer_fix`
+   * - second fixed base
+     - 285ec1b
+     - ECO routed, ``signoff run --release`` stopped after ``equiv``
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - ``equiv`` fails: 30 registers behind a false copy of ``new_line``
+     - :doc:`timer_fix`
+   * - fixed base and fixed south-pin revision, release 1.2 (quoted in the README)
+     - 10f6e03 (RTL 41e0820 with ``eco/frame_timing.patch``)
+     - both fixed revisions to GDS, own checks pass; ``signoff run`` running
+     - passed (``slack``)
+     - 0
+     - passed (``slack``)
+     - 0
+     - 0 router violations; deck running
+     - 13 cells added to the base; own clock report 2.769 / 0.538 ns
+     - :doc:`timer_fix`

@@ -9,30 +9,40 @@ and streams 32-bit depth words out with a fixed latency. Registers sit on
 the chip's 8-bit register ring. The block is one flat level, `paua_tdn`,
 on IHP SG13G2 at 87.5 MHz with 16 SRAM macros.
 
-![routed layout](doc/images/routed.png)
+![routed layout](doc/images/routed_fix.png)
 
-*Routed base revision of release 1.1 (RTL of commit 41e0820, flow of
-commit 6280b92), without the supply grid: history banks on the north and
-south edges, raw-row macros under the north lane, the two
-column-statistics pairs above the south lane at the west end of the
-channel with their update logic in the lane between them, and the clock
-trunk along the channel's centre line.*
+*Routed base revision of release 1.2, without the supply grid: history
+banks on the north and south edges, raw-row macros under the north lane,
+the column-statistics pairs above the south lane at the west end of the
+channel, and the clock trunk along the channel's centre line. The box
+marks the 13 cells of the timer change (`doc/images/timer_fix_cells.png`
+shows them close up).*
 
-**Status: signed off, release 1.1.** One `make signoff` from a clean
-checkout of commit 6280b92 at 8 threads in an empty build folder (RTL
-frozen at 41e0820) built both revisions to GDS in 2 h 6 min and gave
-SIGNOFF PASS on each (29 checks on the base, 30 on the south-pin
-revision), with the power budget of `doc/spec.rst` met as sign-off goals.
-The project's own checks passed on both final databases.
-`signoff run --release` on the same databases passed 30 and 31 checks
-(`doc/release.rst`). The outline is fixed (`doc/floorplan.rst`). The
-kit's extra DRC rules are not run (see below).
+**Status: release 1.2 under sign-off.** Release 1.2 makes a complete
+subframe keep its last lines when the next subframe starts early, as a
+functional ECO on the routed base of release 1.1 (`doc/release.rst`).
+In this session the release 1.1 base was rebuilt with `make gds` from an
+empty build folder (flow of 6280b92, RTL 41e0820) and `signoff run
+signoff/paua_tdn.toml` gave SIGNOFF PASS on it again (30 checks). `make
+fix` and `make eco-fix` then made the two fixed revisions from it, and
+the project's own checks pass on both. Their `signoff run`, each with and
+without `--release`, had passed every check that had finished at the
+time of this commit (25 of the fixed base's, among them `equiv`, `rtl`,
+`gatesim`, `frozen`, `slack`, `electrical` and `clocks`); `mutants`,
+`ir`, `drc` and `lvs` of the fixed base and most checks of the fixed
+south-pin revision were still running, so neither fixed revision is
+signed off here. No single `make signoff` from a clean checkout was run
+for this release.
 
 ## Targets and results
 
-Figures come from that run's `signoff run` on each revision
-(`runs/signoff.csv`, `runs/README.rst`, last row) and from the project's
-own checks on the same databases. Timing is at the slow corner (1.08 V,
+The table gives release 1.1's figures, from the clean-checkout `make
+signoff` of commit 6280b92 (`runs/signoff.csv`, `runs/README.rst`), and
+from the project's own checks on the same databases; release 1.2's
+columns follow once its sign-off runs have finished. The timer change of
+1.2 added 12 gates and one register to the base (and 8 fill cells where
+19 were taken out), resized and moved nothing, and left the clock
+figures of the own clock report as they are below. Timing is at the slow corner (1.08 V,
 125 C) with maximum RC, 5% OCV and 0.35 ns setup uncertainty, in both
 modes; hold at the fast corner with minimum RC.
 
@@ -86,10 +96,22 @@ Closed:
   Liberty files as the flow and sign-off;
 - the south-pin revision by ECO on the routed base (`make eco`), with the
   clock nets held as they are while the changed nets are routed;
-- the project's own checks on both final databases: scan shift through
-  all nine chains, the four-state check, the floorplan and scan targets
-  and the ECO's macro places and pin sides; clock insertion delay and
-  skew.
+- the timer change of release 1.2 (`doc/spec.rst`, early next
+  subframe): specification, model, a patch to a copy of the frozen RTL
+  (`eco/frame_timing.patch`), and a second bench written from the
+  specification (`tb/subframe_order_tb.sv`, twelve boundary points) that
+  fails 10 of 12 runs on the release 1.1 RTL and on the release 1.1 gate
+  netlist and passes all on the patched RTL and on both fixed revisions'
+  gate netlists (`runs/subframe_order_bench.rst`); the 90 locked case
+  files regenerate unchanged and the locked bench passes unchanged;
+- the functional ECO on the routed base (`make fix`, `eco/timer_fix.tcl`,
+  12 gates and one register, `runs/timer_fix.rst`) and the south-pin
+  revision made again on the fixed base (`make eco-fix`);
+- the project's own checks on both fixed revisions: scan shift through
+  all nine chains, the four-state check on the patched RTL, the ECO's
+  macro places and pin sides, and clock insertion delay and skew (equal
+  to release 1.1's: 2.769 and 0.538 ns, one sink more);
+- the hand-off views of both fixed revisions (`make views`).
 
 Open:
 - DRC: the kit's extra rules (latch-up, front-end and metal extras) are
@@ -113,20 +135,40 @@ Open:
   `doc/spec.rst`);
 - the Metal5 straps over the channel that the plan asks for are left out
   (`doc/floorplan.rst`);
-- `make views` ran on the base of release 1.1 only; the south-pin
-  revision's views were not built in this release.
+- sign-off of both fixed revisions: their runs had not finished at this
+  commit (see the status above), and `signoff run --release` on each
+  neither;
+- no single `make signoff` from a clean checkout was run for release 1.2
+  (see the status above);
+- the kit's extra DRC rules have still not been run on a final GDS; the
+  fixed base's GDS was not built when this session started, so their
+  five-hour run was left for a later one;
+- the subframe-order bench is built at 3x3 only, so the specification's
+  5x5 and 7x7 rules of the timer change (row-slot overwrite) are covered by
+  the model's unit tests alone; an early frame mark that changes the
+  configuration and a pixel reset during the timer lines are not driven by
+  it (`runs/subframe_order_bench.rst`);
+- `gatesim` runs the locked bench only; the new bench ran on the final
+  gate netlists through `make order-bench-netlist`, from one start with
+  Verilator's random initial values, not from the command's four starts.
 
 ## Using the repository
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls
-it. It runs the model's unit tests, the four-state check and
-`signoff run signoff/paua_tdn.toml --only lock,design,bench,coverage,mutants`
-side by side with the flow through detailed placement, then checks the
-placed design against the floorplan and scan targets, shifts a pattern
-through every scan chain and runs the early sign-off on it. The flow goes
-past global placement because the keep-outs are only held once the
-column update has been moved into its lane and legalized. A clean run
-of `.ci/run` on commit 508e1bf took 12 minutes (743 s).
+it. It runs the model's unit tests, the four-state check on the frozen and
+on the patched RTL, `signoff run signoff/paua_tdn.toml --only
+lock,design,bench`, `signoff run signoff/paua_tdn_fix.toml --only
+lock,design,bench,coverage,mutants` (both benches on the patched RTL) and
+the subframe-order bench, side by side with the flow through detailed
+placement, then checks the placed design against the floorplan and scan
+targets, shifts a pattern through every scan chain and runs the early
+sign-off on it. The flow goes past global placement because the keep-outs
+are only held once the column update has been moved into its lane and
+legalized. A run of `.ci/run` in a clean clone of commit 14f561e with
+an empty HOME passed in 31
+minutes at 4 threads, on a machine busy with two flow runs; it is over the
+20-minute aim, mostly from the mutants of the patched RTL (754 s). The
+last run at 8 threads on an idle machine, commit 508e1bf, took 12 minutes.
 
 | target | does |
 |---|---|
@@ -134,14 +176,18 @@ of `.ci/run` on commit 508e1bf took 12 minutes (743 s).
 | `make outline` | sizes the core from the synthesized area into `flow/outline.mk` |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global and detailed routing, fill and GDS |
 | `make clock-trim`, `make route-repair` | the clock trim and the repair on the routed database, both in the chain to GDS |
-| `make signoff` | both revisions to GDS, `signoff run` on each, and the project's own checks on each final database |
+| `make signoff` | release 1.2: the base, the timer change and the south-pin revision on it to GDS, `signoff run` on both fixed revisions two at a time, and the project's own checks on each; `make signoff-1.1` does the same for the release 1.1 pair |
+| `make fix-rtl`, `make fix-synth` | the patched RTL copy (`eco/frame_timing.patch`) and its fresh synthesis, which `equiv` compares with |
+| `make fix`, `make eco-fix` | the timer change on the routed base (`eco/timer_fix.tcl`), and the south-pin revision made again on the fixed base |
+| `make order-bench`, `make order-bench-netlist` | the subframe-order bench on the patched RTL, and on a final gate netlist (`ORDER_ODB`, the fixed base by default) |
+| `make fix-image` | the picture of the fixed base with the change marked |
 | `make timing` | timing of the newest database at both corners, in both modes |
 | `make scan-shift`, `make clock-report` | scan shift through every chain, and clock insertion delay and skew, on the newest database |
 | `make power-sources` | the IR-drop feed points at the chip's TopMetal2 strap crossings (`signoff/paua_tdn.power.toml`) |
 | `make image`, `make routed-image` | the layout pictures |
 | `make eco` | the south-pin revision on the routed base (`eco/south_pins.tcl`) |
 | `make eco-signoff-run`, `make eco-checks` | `signoff run` of the south-pin revision, and its clock, scan, macro and pin checks |
-| `make views` | GDS, LEF, Liberty at each corner, netlist, SPEF, each mode's SDC and the pin plan, for both revisions |
+| `make views` | GDS, LEF, Liberty at each corner, netlist, SPEF, each mode's SDC and the pin plan, for both fixed revisions (`views-base` and `views-eco` for release 1.1) |
 | `make ci` | the checks that CI runs |
 
 Tools that the project needs: the machine's `signoff` command (the
