@@ -44,25 +44,58 @@ the runs.
 Verdicts and figures
 ~~~~~~~~~~~~~~~~~~~~
 
-In this session the release 1.1 base was rebuilt with ``make gds`` from an
+For this release the release 1.1 base was rebuilt with ``make gds`` from an
 empty build folder and ``signoff run signoff/paua_tdn.toml`` gave SIGNOFF
-PASS on it (30 checks). On both fixed revisions the project's own checks
-passed: the clock report (``pix_clk`` insertion 2.769 ns, skew 0.538 ns,
-``ring_clk`` 0.902 and 0.095 ns, as in release 1.1, with 6,913 sinks),
-scan shift through all nine chains, the four-state check on the patched
-RTL, the ECO's macro places and pin sides, and the subframe-order bench
-on the gate netlist. ``signoff run`` of the fixed base had passed 25
-checks, ``equiv``, ``rtl``, ``gatesim``, ``frozen``, ``slack``,
-``electrical``, ``clocks``, ``power`` and ``routing`` among them, when
-this was written; its remaining checks and the fixed south-pin
-revision's run were still going, so release 1.2 is not signed off in
-these notes.
+PASS on it (30 checks). ``make fix`` and ``make eco-fix``, with the
+scripts of commit 10f6e03, then made both fixed revisions from it.
+
+=============================  =======================  =======================
+run                            fixed base               fixed south-pin
+=============================  =======================  =======================
+``signoff run --record``       SIGNOFF PASS (30)        SIGNOFF PASS (30)
+``signoff run --release``      not finished             not finished
+``make clock-report``          pass (skew 0.538 ns,     pass (the fixed base's
+                               insertion 2.769 ns)      figures)
+scan shift, four-state check   pass                     pass
+ECO macro places and pin       -                        pass (against the
+sides                                                   fixed base)
+subframe-order bench on the    pass (12 runs)           pass (12 runs)
+gate netlist
+=============================  =======================  =======================
+
+==============================  ===========  ===========  ===========  ===========
+figure                          1.1 base     1.2 base     1.2 south    limit
+==============================  ===========  ===========  ===========  ===========
+power on the workload (typ)     90.51 mW     90.51 mW     90.56 mW     95 mW
+clock network power             15.95 mW     15.95 mW     15.95 mW     20 mW
+setup WNS (slow, max RC)        +0.413 ns    +0.413 ns    +0.413 ns    0
+hold WNS (fast, min RC)         +0.030 ns    +0.030 ns    +0.030 ns    0
+``pix_clk`` skew (own report)   0.538 ns     0.538 ns     0.538 ns     0.6 ns
+clock insertion delay           2.769 ns     2.769 ns     2.769 ns     3.0 ns
+clock slew at typical           133.1 ps     133.1 ps     133.1 ps     150 ps
+static IR drop, worst rail      0.075%       0.075%       0.075%       3%
+cell area                       1.0592 mm2   1.0594 mm2   1.0602 mm2   -
+ECO cells added, resized,       -            13, 0, 0     36, 0, 0     400
+moved
+==============================  ===========  ===========  ===========  ===========
+
+The 1.1 base column is the rebuild for this release, whose figures equal those
+of the release 1.1 run below. The timer change adds 176 um2 of cells
+and 0.006 mW on the workload. The worst setup path of the fixed base lies
+in the column statistics, away from the change. ``equiv`` proved each
+fixed revision against a fresh synthesis of the patched RTL, and ``rtl``
+against the patched RTL, with 22 (base) and 8 (south-pin) of about 26,200
+compare points, all in the column statistics, resting on random cycles,
+as in release 1.1.
 
 Open in 1.2
 ~~~~~~~~~~~
 
-* Sign-off of both fixed revisions, and ``signoff run --release`` on each,
-  had not finished.
+* ``signoff run --release`` on the fixed revisions had not finished when
+  these notes were written.
+* The subframe-order bench runs at 3x3 only, and ``gatesim`` runs the
+  locked bench only; the new bench ran on the gate netlists from one
+  start (``make order-bench-netlist``).
 * No single ``make signoff`` from a clean checkout was run for this
   release.
 * The kit's extra DRC rules, as in 1.0 and 1.1.

@@ -369,6 +369,16 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck; extra rules not run)
      - 1,059,220 um2 cells, 56.8%; 90.51 mW, clock 15.95 mW; pix_clk skew 0.538, insertion 2.769 (extracted)
      - :doc:`clock_power`
+   * - release 1.1 base rebuilt (``make gds`` from an empty build folder) and signed off again
+     - 3d6b80a (flow 6280b92, RTL 41e0820)
+     - GDS and ``signoff run``: SIGNOFF PASS
+     - +0.413 (max RC)
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0 (main deck; extra rules not run)
+     - 90.51 mW, clock 15.95 mW; the figures of the release 1.1 run
+     - :doc:`timer_fix`
    * - subframe-order bench on the release 1.1 and the patched RTL
      - 433e9b3 to cc7a3d7 (RTL 41e0820 with ``eco/frame_timing.patch``)
      - simulation
@@ -411,11 +421,11 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - :doc:`timer_fix`
    * - fixed base and fixed south-pin revision, release 1.2 (quoted in the README)
      - 10f6e03 (RTL 41e0820 with ``eco/frame_timing.patch``)
-     - both fixed revisions to GDS, own checks pass; ``signoff run`` running
-     - passed (``slack``)
+     - ``make fix``, ``make eco-fix``, ``signoff run --record`` and own checks on each: SIGNOFF PASS on each
+     - +0.413 (max RC)
      - 0
-     - passed (``slack``)
+     - +0.030 (fast)
      - 0
-     - 0 router violations; deck running
-     - 13 cells added to the base; own clock report 2.769 / 0.538 ns
+     - 0 (main deck; extra rules not run)
+     - 13 and 36 ECO cells; 90.51 and 90.56 mW, clock 15.95 mW; pix_clk skew 0.538, insertion 2.769 (extracted)
      - :doc:`timer_fix`

@@ -30,3 +30,35 @@ paua_tdn_eco,setup_slack_ns,0.413492
 paua_tdn_eco,synth_cells,90371
 paua_tdn_eco,timed_endpoints,43566
 paua_tdn_eco,wire_length_um,4.7193e+06
+paua_tdn_eco_fix,bench_latency_margin_clocks,10
+paua_tdn_eco_fix,bench_pixels_per_clock,1
+paua_tdn_eco_fix,cell_area_um2,1.06024e+06
+paua_tdn_eco_fix,core_area_um2,1.2125e+07
+paua_tdn_eco_fix,die_area_um2,1.22798e+07
+paua_tdn_eco_fix,eco_changed_cells,36
+paua_tdn_eco_fix,excepted_endpoints,14028
+paua_tdn_eco_fix,exceptions,9
+paua_tdn_eco_fix,hold_slack_ns,0.030184
+paua_tdn_eco_fix,max_delays_ns,11.428
+paua_tdn_eco_fix,period_ns,11.428
+paua_tdn_eco_fix,power_mw,90.5635
+paua_tdn_eco_fix,setup_slack_ns,0.413492
+paua_tdn_eco_fix,synth_cells,89869
+paua_tdn_eco_fix,timed_endpoints,43572
+paua_tdn_eco_fix,wire_length_um,4.72045e+06
+paua_tdn_fix,bench_latency_margin_clocks,10
+paua_tdn_fix,bench_pixels_per_clock,1
+paua_tdn_fix,cell_area_um2,1.0594e+06
+paua_tdn_fix,core_area_um2,1.2125e+07
+paua_tdn_fix,die_area_um2,1.22798e+07
+paua_tdn_fix,eco_changed_cells,13
+paua_tdn_fix,excepted_endpoints,14028
+paua_tdn_fix,exceptions,9
+paua_tdn_fix,hold_slack_ns,0.030184
+paua_tdn_fix,max_delays_ns,11.428
+paua_tdn_fix,period_ns,11.428
+paua_tdn_fix,power_mw,90.5125
+paua_tdn_fix,setup_slack_ns,0.413492
+paua_tdn_fix,synth_cells,89869
+paua_tdn_fix,timed_endpoints,43572
+paua_tdn_fix,wire_length_um,4.69396e+06

@@ -144,3 +144,36 @@ The script now takes both signals only from the tree of buffers and
 inverters under the gate that forms them for the timer, and the note in
 its source says why; the register next states were decided by ``equiv``,
 not by the simulation, from then on.
+
+The final fixed revisions
+-------------------------
+
+With the scripts of commit 10f6e03, ``make fix`` found the same nets, put
+``giving_way`` on ``clknet_leaf_12_clock_tap_west_inner_middle_flops_net``
+(8 sinks with it) in front of ``blank_limit[17]``, and routed the 28
+touched nets with no router or antenna violation. ``make eco-fix`` then ran
+``eco/south_pins.tcl`` unchanged on the fixed base (36 buffers, 72 nets).
+``signoff run`` with ``--record`` gave SIGNOFF PASS on each:
+
+===================================  ==================  ==================
+figure                               fixed base          fixed south-pin
+===================================  ==================  ==================
+cells added, removed, resized,       13, 0, 0, 0         36, 0, 0, 0
+moved (``frozen``)
+nets rerouted                        34                  -
+setup WNS, slow, max RC              +0.413 ns           +0.413 ns
+hold WNS, fast, min RC               +0.030 ns           +0.030 ns
+power on the workload, typical       90.51 mW            90.56 mW
+clock network power                  15.95 mW            15.95 mW
+``rtl`` points on random cycles      22 of 26,209        8 of 26,204
+===================================  ==================  ==================
+
+The own clock report gave 2.769 ns of insertion and 0.538 ns of skew on
+both, the figures of release 1.1, with 6,913 sinks; ``make scan-shift``
+shifted all nine chains of both, and ``make order-bench-netlist`` passed
+all twelve runs of the new bench on both gate netlists.
+
+With five sign-off runs at once (the 1.1 base, both fixed revisions, and
+``--release`` on both) the machine ran out of memory and killed the
+fixed base's ``--release`` run after 22 checks, without a verdict; it was
+started again alone.

@@ -18,60 +18,57 @@ channel, and the clock trunk along the channel's centre line. The box
 marks the 13 cells of the timer change (`doc/images/timer_fix_cells.png`
 shows them close up).*
 
-**Status: release 1.2 under sign-off.** Release 1.2 makes a complete
-subframe keep its last lines when the next subframe starts early, as a
-functional ECO on the routed base of release 1.1 (`doc/release.rst`).
-In this session the release 1.1 base was rebuilt with `make gds` from an
-empty build folder (flow of 6280b92, RTL 41e0820) and `signoff run
-signoff/paua_tdn.toml` gave SIGNOFF PASS on it again (30 checks). `make
-fix` and `make eco-fix` then made the two fixed revisions from it, and
-the project's own checks pass on both. Their `signoff run`, each with and
-without `--release`, had passed every check that had finished at the
-time of this commit (25 of the fixed base's, among them `equiv`, `rtl`,
-`gatesim`, `frozen`, `slack`, `electrical` and `clocks`); `mutants`,
-`ir`, `drc` and `lvs` of the fixed base and most checks of the fixed
-south-pin revision were still running, so neither fixed revision is
-signed off here. No single `make signoff` from a clean checkout was run
-for this release.
+**Status: release 1.2 signed off, both revisions.** Release 1.2 makes a
+complete subframe keep its last lines when the next subframe starts early,
+as a functional ECO on the routed base of release 1.1 (`doc/release.rst`).
+For this release the release 1.1 base was rebuilt with `make gds` from an
+empty build folder (flow of 6280b92, RTL 41e0820) and signed off again
+(SIGNOFF PASS, 30 checks). `make fix` and `make eco-fix` (scripts of
+commit 10f6e03) made the two fixed revisions from it, and `signoff run`
+gave SIGNOFF PASS on each (30 checks each, `--record`), with `rtl`,
+`equiv`, `frozen`, the power budget and the ECO's 400-cell goal passing.
+The project's own checks passed on both. `signoff run --release` was
+still running on both fixed revisions at this commit; the run on the fixed
+base had passed 22 checks before the machine ran out of memory with five
+sign-off runs at once, and was started again. No single `make signoff` from a clean checkout was run for this
+release, and the 1.1 south-pin revision was not signed off again for this
+release. The kit's extra DRC rules are not run (see below).
 
 ## Targets and results
 
-The table gives release 1.1's figures, from the clean-checkout `make
-signoff` of commit 6280b92 (`runs/signoff.csv`, `runs/README.rst`), and
-from the project's own checks on the same databases; release 1.2's
-columns follow once its sign-off runs have finished. The timer change of
-1.2 added 12 gates and one register to the base (and 8 fill cells where
-19 were taken out), resized and moved nothing, and left the clock
-figures of the own clock report as they are below. Timing is at the slow corner (1.08 V,
+Figures come from `signoff run` on each fixed revision for this release
+(`runs/signoff.csv`, `runs/README.rst`, last row) and from the project's
+own checks on the same databases. Timing is at the slow corner (1.08 V,
 125 C) with maximum RC, 5% OCV and 0.35 ns setup uncertainty, in both
-modes; hold at the fast corner with minimum RC.
+modes; hold at the fast corner with minimum RC. Release 1.1's figures,
+from the clean-checkout `make signoff` of commit 6280b92, are in
+`doc/release.rst`; the rebuilt 1.1 base of this session gave the same
+ones (90.51 mW, +0.413 and +0.030 ns).
 
-| target | specification | base | south-pin revision |
+| target | specification | fixed base | fixed south-pin revision |
 |---|---|---|---|
 | pixel clock | 87.5 MHz (11.428 ns) | setup WNS +0.413 ns | setup WNS +0.413 ns |
 | hold | no violation, slow and fast corners | WNS +0.030 ns (fast) | WNS +0.030 ns (fast) |
-| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass; port-register skew 0.118 ns | taps 5.1 ns, depth 6.2 ns in the SDC; `sdc`, `constrained` pass; port-register skew 0.118 ns |
-| clock insertion delay | at most 3.0 ns | 2.769 ns (`make clock-report`, extracted) | 2.769 ns, the base's |
-| clock skew | at most 0.6 ns | 0.538 ns | 0.538 ns, the base's |
-| clock slew | 150 ps at typical | 133.1 ps worst of 6,890 pins | 133.1 ps at the same pin |
+| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass; port-register skew 0.130 ns | taps 5.1 ns, depth 6.2 ns in the SDC; `sdc`, `constrained` pass; port-register skew 0.130 ns |
+| clock insertion delay | at most 3.0 ns | 2.769 ns (`make clock-report`, extracted), as in 1.1 | 2.769 ns, the fixed base's |
+| clock skew | at most 0.6 ns | 0.538 ns, as in 1.1 | 0.538 ns, the fixed base's |
+| clock slew | 150 ps at typical | 133.1 ps | 133.1 ps |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | met | met |
 | throughput | 1 pixel per clock | 1.0 (bench) | same RTL |
 | depth latency | within h line periods + 40 clocks | 10 clocks of margin (bench) | same RTL |
 | power | at most 95 mW at typical on the workload | 90.51 mW | 90.56 mW |
 | clock network power | at most 20 mW | 15.95 mW | 15.95 mW |
 | static IR drop | within 3% per rail | 0.075% (0.894 mV) worst rail | 0.075% (0.894 mV) worst rail |
-| outline | about 3:2 at 54% starting utilization | core 4,294.08 x 2,823.66 um (1.52), 56.2% placed, 56.8% final | same outline |
-| pin edges | taps west, depth east (ECO: east half of south edge), ring north | held (`tests/check_floorplan.py`) | held (`--eco`) |
+| outline | about 3:2 at 54% starting utilization | core 4,294.08 x 2,823.66 um (1.52), 56.8% final | same outline |
+| pin edges | taps west, depth east (ECO: east half of south edge), ring north | as in 1.1 | held (`--eco` against the fixed base) |
 | routing and antennas | no violation | 0 and 0 | 0 and 0 |
 | DRC, LVS | clean, no waiver | main deck 0 markers; LVS passes | main deck 0 markers; LVS passes |
-| ECO size | at most 400 cells added, resized or moved | - | 36 (36 added, 0 resized, 0 moved) |
-| ECO clock tree | unchanged | - | `frozen` passes on ports, clock tree, logic and outline |
-| size | about 32,000 cells | 45,375 logic cells (limit 64,000) | same netlist plus buffers |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | same RTL |
+| ECO size | at most 400 cells added, resized or moved | 13 added (12 gates, 1 register), 0 resized, 0 moved, against the 1.1 base | 36 added (the depth-pin buffers), 0 resized, 0 moved, against the fixed base |
+| ECO clock tree | unchanged (timer change: one added sink) | `frozen` passes on placement, clock tree, ports and outline, with `giving_way` listed | `frozen` passes on ports, clock tree, logic and outline |
+| equivalence | to the patched RTL and its fresh synthesis | `rtl` and `equiv` pass | `rtl` and `equiv` pass |
+| size | about 32,000 cells | 45,122 logic cells (limit 64,000) | same netlist plus buffers |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% (both benches; 86.7%, 70% by the locked bench alone) | same RTL |
 | coverage | 90% of lines and branches | 100% lines, 99.1% branches | same RTL |
-
-Release 1.0 (commit 9d88363, flow of 3300e73) drew 104.4 mW, 28.9 mW of
-it in the clock network; `runs/clock_power.rst` gives the change by group.
 
 ## What is closed and what is open
 
@@ -118,7 +115,8 @@ Open:
   left out with `extra_rules = false`, as the command's release bars do
   for a block of over 10,000 cells; on an earlier GDS seven of their nine
   parts found no marker and two had not finished after 144 minutes
-  (`runs/drc_deck.rst`);
+  (`runs/drc_deck.rst`), and they have not yet been run on a final GDS of
+  release 1.2;
 - the clock delay stages rose from 507 (release 1.0) to 621; the one
   trial with fewer stages gave more skew at global route
   (`runs/clock_power.rst`);
@@ -135,14 +133,10 @@ Open:
   `doc/spec.rst`);
 - the Metal5 straps over the channel that the plan asks for are left out
   (`doc/floorplan.rst`);
-- sign-off of both fixed revisions: their runs had not finished at this
-  commit (see the status above), and `signoff run --release` on each
-  neither;
+- `signoff run --release` on the fixed revisions had not finished at this
+  commit (see the status above);
 - no single `make signoff` from a clean checkout was run for release 1.2
   (see the status above);
-- the kit's extra DRC rules have still not been run on a final GDS; the
-  fixed base's GDS was not built when this session started, so their
-  five-hour run was left for a later one;
 - the subframe-order bench is built at 3x3 only, so the specification's
   5x5 and 7x7 rules of the timer change (row-slot overwrite) are covered by
   the model's unit tests alone; an early frame mark that changes the
