@@ -42,7 +42,7 @@ own checks on the same databases. Timing is at the slow corner (1.08 V,
 125 C) with maximum RC, 5% OCV and 0.35 ns setup uncertainty, in both
 modes; hold at the fast corner with minimum RC. Release 1.1's figures,
 from the clean-checkout `make signoff` of commit 6280b92, are in
-`doc/release.rst`; the rebuilt 1.1 base of this session gave the same
+`doc/release.rst`; the 1.1 base rebuilt for this release gave the same
 ones (90.51 mW, +0.413 and +0.030 ns).
 
 | target | specification | fixed base | fixed south-pin revision |
