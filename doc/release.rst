@@ -53,8 +53,7 @@ scripts of commit 10f6e03, then made both fixed revisions from it.
 run                            fixed base               fixed south-pin
 =============================  =======================  =======================
 ``signoff run --record``       SIGNOFF PASS (30)        SIGNOFF PASS (30)
-``signoff run --release``      not finished (25         SIGNOFF PASS (31)
-                               passed, none failed)
+``signoff run --release``      SIGNOFF PASS (31)        SIGNOFF PASS (31)
 ``make clock-report``          pass (skew 0.538 ns,     pass (the fixed base's
                                insertion 2.769 ns)      figures)
 scan shift, four-state check   pass                     pass
@@ -92,9 +91,6 @@ as in release 1.1.
 Open in 1.2
 ~~~~~~~~~~~
 
-* ``signoff run --release`` on the fixed base had not finished when these
-  notes were written (25 checks passed, none failed); the first attempt
-  was killed for lack of memory with five sign-off runs at once.
 * The subframe-order bench runs at 3x3 only, and ``gatesim`` runs the
   locked bench only; the new bench ran on the gate netlists from one
   start (``make order-bench-netlist``).

@@ -27,11 +27,9 @@ empty build folder (flow of 6280b92, RTL 41e0820) and signed off again
 commit 10f6e03) made the two fixed revisions from it, and `signoff run`
 gave SIGNOFF PASS on each (30 checks each, `--record`), with `rtl`,
 `equiv`, `frozen`, the power budget and the ECO's 400-cell goal passing.
-The project's own checks passed on both. `signoff run --release` gave SIGNOFF PASS on
-the fixed south-pin revision (31 checks); on the fixed base it had passed
-25 checks with none failed when this was committed, after a first attempt
-was killed for lack of memory with five sign-off runs at once, so the
-fixed base's release bars are not yet confirmed. No single `make signoff` from a clean checkout was run for this
+The project's own checks passed on both. `signoff run --release` then gave SIGNOFF PASS
+on both (31 checks each); a first attempt on the fixed base had been
+killed for lack of memory with five sign-off runs at once. No single `make signoff` from a clean checkout was run for this
 release, and the 1.1 south-pin revision was not signed off again for this
 release. The kit's extra DRC rules are not run (see below).
 
@@ -134,9 +132,6 @@ Open:
   `doc/spec.rst`);
 - the Metal5 straps over the channel that the plan asks for are left out
   (`doc/floorplan.rst`);
-- `signoff run --release` on the fixed base had not finished at this
-  commit (25 checks passed, none failed); on the fixed south-pin revision
-  it passed;
 - no single `make signoff` from a clean checkout was run for release 1.2
   (see the status above);
 - the subframe-order bench is built at 3x3 only, so the specification's
