@@ -200,6 +200,53 @@ $(ECO_FIX_RESULTS)/6_final.gds: $(ECO_FIX_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=ecofix SDC_FILE=$(ECO_SDC) do-6_report do-gds
 	cp $(ECO_FIX_RESULTS)/6_1_fill.sdc $(ECO_FIX_RESULTS)/6_final.sdc
 
+# release 1.3: spare groups and the corridor buffers put into the routed base of release 1.1
+# (eco/spare_cells.tcl), so that the timer change and the south-pin revision need metal only
+SPARE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/paua_tdn/spare
+
+.PHONY: spare
+spare: $(SPARE_RESULTS)/6_final.gds
+
+$(SPARE_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds eco/spare_cells.tcl eco/spare_dump.tcl eco/spare_plan.py \
+    eco/metal_only.tcl flow/held_nets.tcl $(CONSTRAINTS)
+	rm -rf $(SPARE_RESULTS)
+	ECO_BASE=$(RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/$(CONSTRAINTS) \
+	  $(ORFS) FLOW_VARIANT=spare run RUN_SCRIPT=$(CURDIR)/eco/spare_cells.tcl RUN_LOG_NAME_STEM=6_0_spare_cells
+
+$(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=spare do-6_report do-gds
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc
+
+# release 1.3 base: the timer change made on the spared base in metal only (eco/timer_metal.tcl),
+# and the south-pin revision made on it in metal only (eco/south_pins_metal.tcl)
+METAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/paua_tdn/metal
+ECO_METAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/paua_tdn/ecometal
+METAL_SCRIPTS = eco/metal_only.tcl flow/held_nets.tcl
+
+.PHONY: metal eco-metal
+metal: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/6_final.gds eco/timer_metal.tcl eco/timer_nets.py $(METAL_SCRIPTS) $(CONSTRAINTS)
+	rm -rf $(METAL_RESULTS)
+	ECO_BASE=$(SPARE_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/$(CONSTRAINTS) \
+	  $(ORFS) FLOW_VARIANT=metal run RUN_SCRIPT=$(CURDIR)/eco/timer_metal.tcl RUN_LOG_NAME_STEM=6_0_timer_metal
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+
+eco-metal: $(ECO_METAL_RESULTS)/6_final.gds
+
+$(ECO_METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/6_final.gds eco/south_pins_metal.tcl $(METAL_SCRIPTS) $(ECO_SDC) $(CONSTRAINTS)
+	rm -rf $(ECO_METAL_RESULTS)
+	ECO_BASE=$(METAL_RESULTS)/6_final.odb ECO_SDC=$(ECO_SDC) \
+	  $(ORFS) FLOW_VARIANT=ecometal SDC_FILE=$(ECO_SDC) run RUN_SCRIPT=$(CURDIR)/eco/south_pins_metal.tcl \
+	  RUN_LOG_NAME_STEM=6_0_south_pins_metal
+
+$(ECO_METAL_RESULTS)/6_final.gds: $(ECO_METAL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=ecometal SDC_FILE=$(ECO_SDC) do-6_report do-gds
+	cp $(ECO_METAL_RESULTS)/6_1_fill.sdc $(ECO_METAL_RESULTS)/6_final.sdc
+
 # the fixed base of release 1.2, with the cells of the timer change marked
 .PHONY: fix-image
 fix-image: doc/images/routed_fix.png
@@ -231,10 +278,51 @@ order-bench-netlist:
 power-sources: $(RESULTS)/3_place.odb
 	openroad -python -exit -no_splash flow/power_sources.py $< signoff/paua_tdn.power.toml
 
-# complete sign-off of release 1.2, outside CI: the command on both fixed revisions, two runs at a
-# time, then the project's own checks on each; signoff-1.1 does the same for the release 1.1 pair
-.PHONY: signoff-run signoff-1.1 fix-signoff-run eco-fix-signoff-run fix-checks
+# complete sign-off of release 1.3, outside CI: the flow of release 1.1 and the spare stage, the
+# spared base's sign-off beside the metal-only stages, the sign-off of both release 1.3 revisions,
+# two runs at a time, and the project's own checks on all three; signoff-1.2 and signoff-1.1 do
+# the same for the earlier releases
+.PHONY: signoff-run signoff-1.1 signoff-1.2 fix-signoff-run eco-fix-signoff-run fix-checks
+.PHONY: metal-stages spare-signoff-run metal-signoff-run eco-metal-signoff-run metal-checks spare-report
 signoff:
+	$(MAKE) --no-print-directory $(SPARE_RESULTS)/6_final.gds $(FIX_SYNTH)
+	$(MAKE) --no-print-directory -k -j 2 spare-signoff-run metal-stages THREADS=$(HALF_THREADS)
+	$(MAKE) --no-print-directory -k -j 2 metal-signoff-run eco-metal-signoff-run THREADS=$(HALF_THREADS)
+	$(MAKE) --no-print-directory -k metal-checks
+
+metal-stages: $(ECO_METAL_RESULTS)/6_final.gds
+
+spare-signoff-run: $(SPARE_RESULTS)/6_final.gds
+	signoff run signoff/paua_tdn_spare.toml -j $(THREADS) --record
+
+metal-signoff-run: $(METAL_RESULTS)/6_final.gds $(FIX_SYNTH)
+	signoff run signoff/paua_tdn_metal.toml -j $(THREADS) --record
+
+eco-metal-signoff-run: $(ECO_METAL_RESULTS)/6_final.gds $(FIX_SYNTH)
+	signoff run signoff/paua_tdn_eco_metal.toml -j $(THREADS) --record
+
+spare-report: $(SPARE_RESULTS)/6_final.gds
+	openroad -python -exit -no_splash tests/spare_report.py --base $(RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.odb
+	openroad -python -exit -no_splash tests/spare_report.py --self-test $(SPARE_RESULTS)/6_final.odb
+
+metal-checks: $(ECO_METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -k spare-report
+	openroad -python -exit -no_splash tests/spare_report.py --pool --base $(SPARE_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -k clock-report scan-shift CLOCK_ODB=$(SPARE_RESULTS)/6_final.odb \
+	  CLOCK_TEXT=build/clock/report_spare.txt SCAN_ODB=$(SPARE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -k clock-report CLOCK_ODB=$(METAL_RESULTS)/6_final.odb CLOCK_TEXT=build/clock/report_metal.txt
+	$(MAKE) --no-print-directory -k clock-report CLOCK_ODB=$(ECO_METAL_RESULTS)/6_final.odb \
+	  CLOCK_TEXT=build/clock/report_eco_metal.txt
+	$(MAKE) --no-print-directory -k order-bench-netlist ORDER_ODB=$(METAL_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -k order-bench-netlist ORDER_ODB=$(ECO_METAL_RESULTS)/6_final.odb
+	XCHECK_FIX=1 bash tests/xcheck.sh
+	./tests/check_floorplan.py --eco $(RESULTS)/6_final.odb --base-pins $(SPARE_RESULTS)/6_final.odb
+	./tests/check_floorplan.py --eco $(SPARE_RESULTS)/6_final.odb --base-pins $(METAL_RESULTS)/6_final.odb
+	./tests/check_floorplan.py --self-test --eco $(SPARE_RESULTS)/6_final.odb --base-pins $(METAL_RESULTS)/6_final.odb
+	./tests/check_floorplan.py --eco $(METAL_RESULTS)/6_final.odb $(ECO_METAL_RESULTS)/6_final.odb
+	./tests/check_floorplan.py --self-test --eco $(METAL_RESULTS)/6_final.odb $(ECO_METAL_RESULTS)/6_final.odb
+
+signoff-1.2:
 	$(MAKE) --no-print-directory $(ECO_FIX_RESULTS)/6_final.gds $(FIX_SYNTH)
 	$(MAKE) --no-print-directory -k -j 2 fix-signoff-run eco-fix-signoff-run THREADS=$(HALF_THREADS)
 	$(MAKE) --no-print-directory -k fix-checks

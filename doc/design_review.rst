@@ -275,3 +275,101 @@ of the line timer. No flow or simulation was run for it. Times are at 3x3
        unchanged on the fixed base, frozen as in release 1.1, and the
        sign-off runs go two at a time.
      - ``frozen`` on the fixed south-pin revision; ``make signoff``
+
+Release 1.3 spare cells
+-----------------------
+
+The release 1.3 plan, spare cells in the base layers and both late changes
+in metal only (:doc:`release`), was reviewed in two further passes by
+reading, against the requirements, the ECO and flow scripts, the scan and
+floorplan checks, the run records and the kit's Liberty and LEF. No flow or
+simulation was run for them. Their findings overlapped and are merged
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - A spare flop fails a check however it is wired. With its clock pin
+       tied it is an unclocked register, so ``constrained`` fails. Off the
+       scan chains, ``tests/scan_shift_trace.py`` and
+       ``tests/check_floorplan.py`` fail, and
+       ``make order-bench-netlist``, which runs the scan shift first, never
+       reaches a netlist. On a late ``sg13g2_buf_4`` leaf it adds about
+       1.1 ps per fF against 62 ps of skew margin.
+     - high
+     - Spare flops hang on ungated ``pix_clk`` leaves with a free slot,
+       at least 0.1 ns before the latest sink, by branches of at most
+       about 50 um. The scan scripts skip exactly the flops named
+       ``spare_`` whose D, SCD and SCE are tied, print how many, and still
+       fail on a functional flop off its chain.
+     - ``constrained`` and ``make clock-report`` on the spared base;
+       ``make scan-shift`` and ``make order-bench-netlist``; the
+       ``bypassed`` and ``untied_spare`` faults of both scan scripts'
+       self-tests
+   * - R15
+     - The south-pin revision is not metal-only. ``eco/south_pins.tcl``
+       releases the corridor blockage and inserts 36 ``sg13g2_buf_8``, so
+       once the base layers are committed the package revision cannot be
+       built, and the spare pool cannot stand in (the corridor is blocked,
+       and the mix stops at drive 4).
+     - high
+     - The spare stage places the 36 corridor buffers with tied inputs
+       where ``eco/south_pins.tcl`` computes them, and
+       ``eco/south_pins_metal.tcl`` moves the pins and connects them in
+       metal only.
+     - ``frozen`` with ``base_layers`` and 0 cells added on the release
+       1.3 south-pin revision; depth output slack, slew and capacitance at
+       6.2 ns
+   * - R16
+     - With one NAND2, NOR2, AOI and multiplexer in a group, the release
+       1.2 change spans at least three groups, the third up to 375 to
+       500 um from ``frame_timing``, and the path through ``outstanding``,
+       ``pending``, ``early`` and ``fire_due`` crosses groups three times
+       (about 2 ns added, estimated).
+     - medium
+     - Two each of NAND2, NOR2 and multiplexer in a group, the reach
+       measured by kind, and the change mapped onto the spared base with
+       its slack reported before the metal step.
+     - mapping report of ``eco/timer_metal.tcl`` (cells, distances, slack
+       at both corners); setup and hold of the release 1.3 base
+   * - R17
+     - ``flow/antennas.tcl``, which both ECO scripts source, calls
+       ``repair_antennas``, whose diodes break ``base_layers``. Rerouting
+       to spare gates makes violations likely, and the design's reroutes
+       have broken the rule before.
+     - medium
+     - A spare diode in each group. The metal-only scripts
+       (``eco/metal_only.tcl``) repair with layer jumpers and spare diodes
+       and stop with an error rather than add a cell.
+     - ``antenna`` and ``frozen`` with ``base_layers`` on both release 1.3
+       revisions
+   * - R18
+     - The spare count cannot meet a 1% floor and a 400-cell cap if the
+       spared base is held to both, tie cells add three or four cells to
+       each group, and a square grid with 250 um of reach needs about 94
+       groups.
+     - low
+     - The spare count, ties included, is the spared base's own goal
+       (1% to 3%), and the cap of 400 binds the changes made from it. The
+       lattice is staggered.
+     - ``spare_cells_pct`` goal; ``tests/spare_report.py`` (counts and
+       reach by kind, self-test); ``frozen`` figures of each revision
+   * - R19
+     - The extra DRC rules take about five hours from a GDS, and the
+       release 1.3 GDS exists only after the flow and three stages, so a
+       verdict in the release session would come late, beside two sign-off
+       runs on a machine on which five runs at once ran out of memory.
+     - medium
+     - The deck runs apart from ``make signoff``
+       (``signoff/paua_tdn_drc_extra.toml``, its own ``--out``). Its
+       front-end and latch-up parts may run on the spared base's GDS,
+       since ``base_layers`` proves the base layers equal. The release run
+       records its wall time and peak memory.
+     - ``runs/drc_deck.rst``; the release run's record

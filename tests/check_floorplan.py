@@ -20,6 +20,7 @@ ROW_HEIGHT = 3.78
 MANUFACTURING_GRID = 5
 PIXEL_CHAINS = 8
 CHAIN_SPREAD = 0.01
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 
 WEST = re.compile(r"(pix_clk|pix_rst_n|tap_.*|scan_en|test_mode|scan_in.*|scan_out.*)")
 EAST = re.compile(r"depth_.*")
@@ -27,6 +28,9 @@ NORTH = re.compile(r"ring_.*")
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYERS = ("TopVia2", "TopMetal2")
+
+# the pin plan that --eco holds a revision to: the south-pin plan, or the base's with --base-pins
+PIN_PLAN = "eco"
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -266,7 +270,7 @@ def driver(net):
 
 
 def upstream(net):
-    """The instance pin or port behind a net, past buffers and inverter pairs that repair adds."""
+    """The instance pin or port behind a net, past buffers and the hold delay cells that repair adds."""
     while True:
         if net is None:
             return None
@@ -277,7 +281,7 @@ def upstream(net):
         if source is None:
             return None
         inst = source.getInst()
-        if inst.getMaster().getName().startswith("sg13g2_buf_"):
+        if inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
             net = inst.findITerm("A").getNet()
             continue
         return source
@@ -305,6 +309,17 @@ def first_stage(inst, clocks):
             reset = upstream(inst.findITerm("RESET_B").getNet())
             return isinstance(reset, odb.dbBTerm)
     return False
+
+
+def tied_spare(inst):
+    """A spare flop that nothing uses yet: the spare_ prefix, and D, SCD and SCE each driven by a tie cell."""
+    if not inst.getName().startswith("spare_"):
+        return False
+    for pin in ("D", "SCD", "SCE"):
+        source = driver(inst.findITerm(pin).getNet())
+        if source is None or source.getInst().getMaster().getName() not in TIES:
+            return False
+    return True
 
 
 def check_chains(design, failures):
@@ -359,11 +374,13 @@ def check_chains(design, failures):
     pixel = lengths[:PIXEL_CHAINS]
     if min(pixel) == 0 or max(pixel) - min(pixel) > max(2, CHAIN_SPREAD * max(pixel)):
         failures.append(f"scan: pix_clk chains are {pixel} flops long, not about equal")
-    missing = [inst.getName() for inst in flops if inst.getName() not in seen
-               and inst.getMaster().getName().startswith("sg13g2_sdf")]
+    unchained = [inst for inst in flops if inst.getName() not in seen
+                 and inst.getMaster().getName().startswith("sg13g2_sdf")]
+    spares = [inst.getName() for inst in unchained if tied_spare(inst)]
+    missing = [inst.getName() for inst in unchained if not tied_spare(inst)]
     if missing:
         failures.append(f"scan: {len(missing)} scan flops are on no chain, such as {missing[0]}")
-    return lengths
+    return lengths, len(spares)
 
 
 def downstream(net):
@@ -429,22 +446,24 @@ def check(path):
     check_pins(design, layout, failures)
     check_layers(design, failures)
     registers = check_lanes(design, failures)
-    lengths = check_chains(design, failures)
+    lengths, spares = check_chains(design, failures)
     x0, y0, x1, y1 = design.core
     summary = (f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, utilization {100 * utilization:.1f}%, "
-               f"{placed} placed cells, {registers} lane registers, chains {lengths}")
+               f"{placed} placed cells, {registers} lane registers, chains {lengths}\n"
+               f"check_floorplan: {spares} spare flops skipped (prefix spare_, D, SCD and SCE tied)")
     return failures, summary
 
 
 def check_eco(path, base_path):
-    """The south-pin revision: the base's macros in the base's places, and its pins on their edges."""
+    """A revision of the routed base: the base's macros in the base's places, the depth pins on the south edge
+    and whole scan chains."""
     design = Design(path)
     base = Design(base_path)
     failures = []
     layout = check_macros(design, failures)
     if layout is None:
         return failures, "macros could not be matched to the plan"
-    check_pins(design, layout, failures, revision="eco")
+    check_pins(design, layout, failures, revision=PIN_PLAN)
     check_layers(design, failures)
     base_macros = {inst.getName(): (inst.getLocation(), inst.getOrient())
                    for inst in base.block.getInsts() if inst.getMaster().isBlock()}
@@ -456,7 +475,10 @@ def check_eco(path, base_path):
         if name in base_macros and place != base_macros[name]:
             failures.append(f"macros: {name} is at {place}, the base has it at {base_macros[name]}")
     depth = [bterm for bterm in design.block.getBTerms() if EAST.fullmatch(bterm.getName())]
-    return failures, f"{len(macros)} macros in the base's places, {len(depth)} depth pins checked"
+    lengths, spares = check_chains(design, failures)
+    return failures, (f"{len(macros)} macros in the base's places, {len(depth)} depth pins checked, "
+                      f"chains {lengths}\n"
+                      f"check_floorplan: {spares} spare flops skipped (prefix spare_, D, SCD and SCE tied)")
 
 
 def mutate(path, change, judge=None):
@@ -465,7 +487,7 @@ def mutate(path, change, judge=None):
     scratch = os.path.join(os.environ.get("TMPDIR", "/tmp"), f"check_floorplan_{os.getpid()}.odb")
     odb.write_db(design.db, scratch)
     try:
-        return (judge or check)(scratch)[0]
+        return (judge or check)(scratch)
     finally:
         os.remove(scratch)
 
@@ -530,6 +552,53 @@ def break_chain(design):
     flop.findITerm("SCD").disconnect()
 
 
+def bypass_flop(design):
+    """Take a functional flop out of its chain by feeding its successor's SCD from the flop's own SCD net."""
+    for flop in design.block.getInsts():
+        if not flop.getMaster().getName().startswith("sg13g2_sdf") or flop.getName().startswith("spare_"):
+            continue
+        output = flop.findITerm("Q").getNet()
+        successors = [iterm for iterm in (output.getITerms() if output else [])
+                      if iterm.getMTerm().getName() == "SCD"
+                      and iterm.getInst().getMaster().getName().startswith("sg13g2_sdf")]
+        if successors:
+            successors[0].disconnect()
+            successors[0].connect(flop.findITerm("SCD").getNet())
+            return
+
+
+def add_spare(design, tie_data):
+    """A spare flop beside a functional one, on its clock, with SCD, SCE and RESET_B tied low."""
+    flop = next(inst for inst in design.block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")
+                and not inst.getName().startswith("spare_"))
+    tie = odb.dbInst.create(design.block, design.db.findMaster("sg13g2_tielo"), "spare_self_test_tie")
+    spare = odb.dbInst.create(design.block, design.db.findMaster("sg13g2_sdfrbpq_1"), "spare_self_test_flop")
+    low = odb.dbNet.create(design.block, "spare_self_test_low")
+    tie.findITerm("L_LO").connect(low)
+    for pin in ("SCD", "SCE", "RESET_B") + (("D",) if tie_data else ()):
+        spare.findITerm(pin).connect(low)
+    # clock nets are dont-touch after clock tree synthesis, so the mark is lifted for the connection only
+    for pin in ("CLK",) + (() if tie_data else ("D",)):
+        net = flop.findITerm(pin).getNet()
+        kept = net.isDoNotTouch()
+        net.setDoNotTouch(False)
+        spare.findITerm(pin).connect(net)
+        net.setDoNotTouch(kept)
+    for inst in (tie, spare):
+        for pin in ("VDD", "VSS"):
+            inst.findITerm(pin).connect(flop.findITerm(pin).getNet())
+        inst.setLocation(*flop.getLocation())
+        inst.setPlacementStatus("PLACED")
+
+
+def untied_spare(design):
+    add_spare(design, tie_data=False)
+
+
+def tied_spare_flop(design):
+    add_spare(design, tie_data=True)
+
+
 def shift_macro(design):
     bank = design.macros(HISTORY)[0]
     status = bank.getPlacementStatus()
@@ -552,6 +621,30 @@ def east_pin(design):
     pin.setPlacementStatus("PLACED")
 
 
+OFF_CHAIN = "scan: 1 scan flops are on no chain"
+
+
+def judge_mutations(path, mutations, judge):
+    """Every bad copy must fail with its expected line, and a tied spare flop off every chain must pass."""
+    bad = 0
+    for change, expected in mutations:
+        caught = [failure for failure in mutate(path, change, judge)[0] if failure.startswith(expected)]
+        if caught:
+            print(f"check_floorplan: {change.__name__} caught: {caught[0]}")
+        else:
+            print(f"FAIL check_floorplan: {change.__name__} was not caught")
+            bad += 1
+    failures, summary = mutate(path, tied_spare_flop, judge)
+    failures = [failure for failure in failures if failure.startswith("scan:")]
+    if failures or "1 spare flops skipped" not in summary:
+        print(f"FAIL check_floorplan: the tied spare flop was not skipped: {failures[:1] or summary}")
+        bad += 1
+    else:
+        print("check_floorplan: tied_spare_flop skipped, no scan failure")
+    print("check_floorplan: self-test " + ("passed" if not bad else "failed"))
+    return 1 if bad else 0
+
+
 def self_test_eco(path, base_path):
     failures, summary = check_eco(path, base_path)
     if failures:
@@ -559,17 +652,10 @@ def self_test_eco(path, base_path):
         for failure in failures:
             print("FAIL", failure)
         return 1
-    bad = 0
-    for change, expected in ((shift_macro, "macros:"), (east_pin, "pins: depth_data[0]")):
-        caught = [failure for failure in mutate(path, change, lambda copy: check_eco(copy, base_path))
-                  if failure.startswith(expected)]
-        if caught:
-            print(f"check_floorplan: {change.__name__} caught: {caught[0]}")
-        else:
-            print(f"FAIL check_floorplan: {change.__name__} was not caught")
-            bad += 1
-    print("check_floorplan: self-test " + ("passed" if not bad else "failed"))
-    return 1 if bad else 0
+    pin_move = east_pin if PIN_PLAN == "eco" else move_pin
+    mutations = ((shift_macro, "macros:"), (pin_move, "pins: depth_data[0]"), (bypass_flop, OFF_CHAIN),
+                 (untied_spare, OFF_CHAIN))
+    return judge_mutations(path, mutations, lambda copy: check_eco(copy, base_path))
 
 
 def self_test(path):
@@ -579,28 +665,23 @@ def self_test(path):
         for failure in failures:
             print("FAIL", failure)
         return 1
-    bad = 0
-    for change, expected in ((flip_bank, "macros:"), (move_pin, "pins: depth_data[0]"),
-                             (crowd_macro, "keep-outs:"), (stray_register, "lanes:"), (overlap_macro, "macros:"),
-                             (float_supply, "supply:"), (break_chain, "scan:")):
-        caught = [failure for failure in mutate(path, change) if failure.startswith(expected)]
-        if caught:
-            print(f"check_floorplan: {change.__name__} caught: {caught[0]}")
-        else:
-            print(f"FAIL check_floorplan: {change.__name__} was not caught")
-            bad += 1
-    print("check_floorplan: self-test " + ("passed" if not bad else "failed"))
-    return 1 if bad else 0
+    mutations = ((flip_bank, "macros:"), (move_pin, "pins: depth_data[0]"), (crowd_macro, "keep-outs:"),
+                 (stray_register, "lanes:"), (overlap_macro, "macros:"), (float_supply, "supply:"),
+                 (break_chain, "scan:"), (bypass_flop, OFF_CHAIN), (untied_spare, OFF_CHAIN))
+    return judge_mutations(path, mutations, check)
 
 
 def main():
-    arguments = [argument for argument in sys.argv[1:] if argument != "--self-test"]
+    global PIN_PLAN
+    if "--base-pins" in sys.argv:
+        PIN_PLAN = "base"
+    arguments = [argument for argument in sys.argv[1:] if argument not in ("--self-test", "--base-pins")]
     base = None
     if arguments[:1] == ["--eco"] and len(arguments) == 3:
         base = arguments[1]
         arguments = arguments[2:]
     if len(arguments) != 1:
-        sys.exit("usage: check_floorplan.py [--self-test] [--eco BASE_ODB] ODB")
+        sys.exit("usage: check_floorplan.py [--self-test] [--eco BASE_ODB [--base-pins]] ODB")
     for path in arguments + ([base] if base else []):
         if not os.path.exists(path):
             sys.exit(f"check_floorplan: {path} does not exist")

@@ -13,7 +13,7 @@ fi
 database=$(realpath -m "$1")
 cd "$(dirname "$0")/.."
 
-build=build/scan
+build=${SCAN_BUILD:-build/scan}
 liberty=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 export TMPDIR=/tmp
@@ -131,6 +131,9 @@ failures=0
 expect_failure broken "^SCAN FAIL chain 3: broken after 399 flops" || failures=$((failures + 1))
 expect_failure swapped "^SCAN FAIL chain 0: mixes clocks" "^SCAN FAIL chain 8: mixes clocks" || failures=$((failures + 1))
 expect_failure held "^SCAN FAIL chain 5: " "^SCAN FAIL: 8 of 9 chains" || failures=$((failures + 1))
+expect_failure bypassed "^SCAN FAIL netlist: 1 scan flops are on no chain" || failures=$((failures + 1))
+expect_failure untied_spare "^SCAN FAIL netlist: 1 scan flops are on no chain, first spare_scan_shift_flop" \
+  "^0 spare flops skipped" || failures=$((failures + 1))
 if [ $failures -ne 0 ]; then
   echo "SCAN SELF-TEST FAIL: $failures damaged netlists were not rejected as expected"
   exit 1

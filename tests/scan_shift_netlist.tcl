@@ -66,6 +66,35 @@ switch $::env(SCAN_FAULT) {
     [$flop findITerm RESET_B] connect $net
     puts "scan_shift: RESET_B of [$flop getName] on chain 5 held low"
   }
+  bypassed {
+    # the flop's own SCD is left open, so that only the check for flops on no chain can catch it
+    set flop [chain_flop 2 200]
+    set next [scan_successor [[$flop findITerm Q] getNet]]
+    set scan_in [[$flop findITerm SCD] getNet]
+    $next disconnect
+    $next connect $scan_in
+    [$flop findITerm SCD] disconnect
+    puts "scan_shift: [$flop getName] on chain 2 bypassed"
+  }
+  untied_spare {
+    set flop [chain_flop 1 100]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] spare_scan_shift_tie]
+    set spare [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] spare_scan_shift_flop]
+    set low [odb::dbNet_create $block spare_scan_shift_low]
+    [$tie findITerm L_LO] connect $low
+    foreach pin {SCD SCE RESET_B} {
+      [$spare findITerm $pin] connect $low
+    }
+    # clock nets are dont-touch after clock tree synthesis, so the mark is lifted for the connection only
+    foreach pin {D CLK} {
+      set net [[$flop findITerm $pin] getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$spare findITerm $pin] connect $net
+      $net setDoNotTouch $kept
+    }
+    puts "scan_shift: spare_scan_shift_flop on no chain, its D on the D net of [$flop getName]"
+  }
   default {
     error "scan_shift: unknown fault $::env(SCAN_FAULT)"
   }

@@ -9,6 +9,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 ANY_FLOP = re.compile(r"sg13g2_\w*df\w*$")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 CLOCK_GATE = "sg13g2_slgcp_1"
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 SCAN_OUT_GATE = re.compile(r"sg13g2_and2_\d+$")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[|\$|$)")
 
@@ -268,6 +269,17 @@ class Netlist:
         return sinks
 
 
+# a spare flop that nothing uses yet: the spare_ prefix, and D, SCD and SCE each driven by a tie cell
+def tied_spare(netlist, name):
+    if not name.startswith("spare_"):
+        return False
+    for pin in ("D", "SCD", "SCE"):
+        driver = netlist.driver.get(netlist.pin(name, pin))
+        if driver is None or driver[0] == "port" or netlist.cell(driver[0]) not in TIES:
+            return False
+    return True
+
+
 def trace_chain(netlist, index, scan_enable_checked):
     problems = []
     flops = []
@@ -361,7 +373,9 @@ def main():
 
     flops = [name for name, (cell, _) in netlist.cells.items() if ANY_FLOP.match(cell)]
     plain = [name for name in flops if not SCAN_FLOP.match(netlist.cell(name))]
-    missing = [name for name in flops if SCAN_FLOP.match(netlist.cell(name)) and name not in on_chain]
+    unchained = [name for name in flops if SCAN_FLOP.match(netlist.cell(name)) and name not in on_chain]
+    spares = [name for name in unchained if tied_spare(netlist, name)]
+    missing = [name for name in unchained if not tied_spare(netlist, name)]
     if plain:
         failed = True
         print(f"SCAN FAIL netlist: {len(plain)} flops are no scan flops, first {plain[0]}")
@@ -369,6 +383,7 @@ def main():
         failed = True
         print(f"SCAN FAIL netlist: {len(missing)} scan flops are on no chain, first {missing[0]}")
     print(f"{len(on_chain)} of {len(flops)} flops on {CHAINS} chains")
+    print(f"{len(spares)} spare flops skipped (prefix spare_, D, SCD and SCE tied)")
 
     with open(arguments.lengths, "w") as handle:
         handle.write(" ".join(f"+length{index}={length}" for index, length in enumerate(lengths)) + "\n")
