@@ -247,6 +247,14 @@ $(ECO_METAL_RESULTS)/6_final.gds: $(ECO_METAL_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=ecometal SDC_FILE=$(ECO_SDC) do-6_report do-gds
 	cp $(ECO_METAL_RESULTS)/6_1_fill.sdc $(ECO_METAL_RESULTS)/6_final.sdc
 
+# the release 1.3 base, with the spare cells and those that the timer change uses marked
+.PHONY: metal-image
+metal-image: doc/images/routed_metal.png
+
+doc/images/routed_metal.png: $(METAL_RESULTS)/6_final.gds flow/spare_image.tcl
+	ROUTED_ODB=$(METAL_RESULTS)/6_final.odb ROUTED_IMAGE=$@ CLOSE_IMAGE=doc/images/spare_cells_used.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/spare_image.tcl
+
 # the fixed base of release 1.2, with the cells of the timer change marked
 .PHONY: fix-image
 fix-image: doc/images/routed_fix.png
@@ -432,11 +440,18 @@ scan-shift:
 
 # hand-off views of each revision's final database: GDS, LEF, Liberty at each corner, netlist,
 # SPEF at each extraction corner, the SDC of each mode and the pin plan; make views builds those
-# of release 1.2, views-base and views-eco those of release 1.1
+# of release 1.3, views-fix and views-eco-fix those of release 1.2, views-base and views-eco those
+# of release 1.1
 VIEWS = build/views
 
-.PHONY: views views-base views-eco views-fix views-eco-fix
-views: views-fix views-eco-fix
+.PHONY: views views-base views-eco views-fix views-eco-fix views-metal views-eco-metal
+views: views-metal views-eco-metal
+
+views-metal: $(METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(METAL_RESULTS) VIEW_OUT=$(VIEWS)/metal VIEW_SDC=$(CURDIR)/$(CONSTRAINTS)
+
+views-eco-metal: $(ECO_METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(ECO_METAL_RESULTS) VIEW_OUT=$(VIEWS)/eco_metal VIEW_SDC=$(ECO_SDC)
 
 views-fix: $(FIX_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(FIX_RESULTS) VIEW_OUT=$(VIEWS)/fix VIEW_SDC=$(CURDIR)/$(CONSTRAINTS)

@@ -195,6 +195,25 @@ fixes at the ports:
 * The leading-zero constant for a denominator whose top bit is bit 3
   cannot act, because the eps floor keeps the denominator at 16 or more.
 
+Release 1.3
+-----------
+
+Release 1.3 changes no RTL and no test, so coverage and mutants stand as
+in release 1.2. The project's scan scripts (``tests/scan_shift_trace.py``,
+``tests/check_floorplan.py``) now skip a scan flop only if its name starts
+with ``spare_`` and its D, SCD and SCE pins are each driven by a tie cell,
+and print how many they skip. Their self-tests add two bad netlists: a
+functional flop taken out of its chain (``bypassed``, ``bypass_flop``),
+and a ``spare_`` flop whose D is on a functional net and which is on no
+chain (``untied_spare``). Both scripts reject both, on the base and on the
+spared base, and ``check_floorplan.py`` also passes a tied spare flop that
+its self-test adds. ``--eco`` mode now checks the chains too, and
+``--base-pins`` holds a revision to the base's pin plan.
+``tests/spare_report.py`` failed on the release 1.1 base (no spare cells)
+and its self-test rejects five bad copies of the spared base: a kind
+removed, the lattice thinned below 1%, the east end cleared of a kind, a
+corridor buffer removed and a base cell moved.
+
 Known weaknesses
 ----------------
 

@@ -33,7 +33,8 @@ GROUP = [
     ("mux2_1", "sg13g2_mux2_1", ["A0", "A1", "S"]),
     ("a21oi", "sg13g2_a21oi_1", ["A1", "A2", "B1"]),
     ("xor2", "sg13g2_xor2_1", ["A", "B"]),
-    ("diode", "sg13g2_antennanp", ["A"]),
+    ("diode_0", "sg13g2_antennanp", ["A"]),
+    ("diode_1", "sg13g2_antennanp", ["A"]),
 ]
 FLOP = ("flop", "sg13g2_sdfrbpq_1", ["D", "SCD", "SCE", "RESET_B"])
 CORRIDOR_TIES = 36

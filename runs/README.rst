@@ -429,3 +429,63 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck; extra rules not run)
      - 13 and 36 ECO cells; 90.51 and 90.56 mW, clock 15.95 mW; pix_clk skew 0.538, insertion 2.769 (extracted)
      - :doc:`timer_fix`
+   * - spare stage, first plan and first full attempt
+     - e5a2837 (earlier versions of ``eco/spare_plan.py`` and ``eco/spare_cells.tcl``)
+     - spare stage, stopped in antenna repair (``DPL-0036``)
+     - -
+     - -
+     - -
+     - 0
+     - 1 antenna violation after the jumpers
+     - 63 groups (reach 309 um), then 89 groups
+     - :doc:`spare_cells`
+   * - spared base, one diode a group (the base of the release 1.3 revisions below)
+     - e5a2837
+     - ``eco/spare_cells.tcl``, GDS, ``signoff run --record``: SIGNOFF PASS (30)
+     - +0.415 (max RC)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (main deck)
+     - 1,772 spare and tie cells (2.6%); 90.69 mW, clock 15.98 mW; pix_clk skew 0.535, insertion 2.770 (extracted)
+     - :doc:`spare_cells`
+   * - spared base, two diodes a group
+     - this record's commit
+     - ``eco/spare_cells.tcl``, GDS, spare report; ``signoff run --only`` of the layout and frozen checks
+     - not run
+     - -
+     - not run
+     - 0
+     - not run
+     - 1,861 spare and tie cells (2.7%); every kind but the flop within 243 um
+     - :doc:`spare_cells`
+   * - timer change in metal only, first three mappings (probes on the spared base before routing)
+     - e5a2837 (earlier mappings in ``eco/timer_metal.tcl``)
+     - mapping and placement-estimate slack, no wire changed
+     - -1.470, -0.332 and -0.036 through the early start
+     - -
+     - -
+     - -
+     - -
+     - 18 spare cells from groups 47, 56 and 57
+     - :doc:`timer_metal`
+   * - release 1.3 base (``eco/timer_metal.tcl`` on the spared base with one diode a group)
+     - e5a2837
+     - metal-only change, GDS, ``signoff run --record``: SIGNOFF PASS (30)
+     - +0.257 (max RC)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (main deck)
+     - 0 cells added, resized or moved; 18 spares used; 90.69 mW, clock 15.98 mW; skew 0.535, insertion 2.770
+     - :doc:`timer_metal`
+   * - release 1.3 south-pin revision (``eco/south_pins_metal.tcl`` on the release 1.3 base)
+     - e5a2837
+     - metal-only change, GDS, ``signoff run --record``: SIGNOFF PASS (30)
+     - +0.257 (max RC)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (main deck)
+     - 0 cells added, resized or moved; 36 corridor buffers used; 90.74 mW, clock 15.98 mW
+     - :doc:`timer_metal`

@@ -66,3 +66,18 @@ every run::
 
     note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
     note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+Release 1.3
+-----------
+
+The extra rules are run apart from the sign-off with
+``signoff/paua_tdn_drc_extra.toml`` (the spared base's configuration with
+``extra_rules = true`` and the time-outs tripled) and ``--only drc`` with
+an output folder of its own, on the GDS of the release 1.3 base
+(``-D results=build/flow/results/ihp-sg13g2/paua_tdn/metal``), or, for
+the front-end and latch-up parts, on the spared base's GDS, since
+``frozen`` with ``base_layers`` proves the base layers of the two equal.
+Started after the flow and the three release 1.3 stages, the deck would
+not end within the session that built them, so it has not been run yet;
+the main deck passed with no marker on the spared base and both release
+1.3 revisions.

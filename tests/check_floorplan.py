@@ -624,9 +624,18 @@ def east_pin(design):
 OFF_CHAIN = "scan: 1 scan flops are on no chain"
 
 
-def judge_mutations(path, mutations, judge):
+def skipped_spares(summary):
+    found = re.search(r"(\d+) spare flops skipped", summary)
+    return int(found.group(1)) if found else None
+
+
+def judge_mutations(path, mutations, judge, summary):
     """Every bad copy must fail with its expected line, and a tied spare flop off every chain must pass."""
     bad = 0
+    before = skipped_spares(summary)
+    if before is None:
+        print("FAIL check_floorplan: the unchanged layout reports no count of skipped spare flops")
+        return 1
     for change, expected in mutations:
         caught = [failure for failure in mutate(path, change, judge)[0] if failure.startswith(expected)]
         if caught:
@@ -636,7 +645,7 @@ def judge_mutations(path, mutations, judge):
             bad += 1
     failures, summary = mutate(path, tied_spare_flop, judge)
     failures = [failure for failure in failures if failure.startswith("scan:")]
-    if failures or "1 spare flops skipped" not in summary:
+    if failures or skipped_spares(summary) != before + 1:
         print(f"FAIL check_floorplan: the tied spare flop was not skipped: {failures[:1] or summary}")
         bad += 1
     else:
@@ -655,7 +664,7 @@ def self_test_eco(path, base_path):
     pin_move = east_pin if PIN_PLAN == "eco" else move_pin
     mutations = ((shift_macro, "macros:"), (pin_move, "pins: depth_data[0]"), (bypass_flop, OFF_CHAIN),
                  (untied_spare, OFF_CHAIN))
-    return judge_mutations(path, mutations, lambda copy: check_eco(copy, base_path))
+    return judge_mutations(path, mutations, lambda copy: check_eco(copy, base_path), summary)
 
 
 def self_test(path):
@@ -668,7 +677,7 @@ def self_test(path):
     mutations = ((flip_bank, "macros:"), (move_pin, "pins: depth_data[0]"), (crowd_macro, "keep-outs:"),
                  (stray_register, "lanes:"), (overlap_macro, "macros:"), (float_supply, "supply:"),
                  (break_chain, "scan:"), (bypass_flop, OFF_CHAIN), (untied_spare, OFF_CHAIN))
-    return judge_mutations(path, mutations, check)
+    return judge_mutations(path, mutations, check, summary)
 
 
 def main():

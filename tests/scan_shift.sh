@@ -133,7 +133,7 @@ expect_failure swapped "^SCAN FAIL chain 0: mixes clocks" "^SCAN FAIL chain 8: m
 expect_failure held "^SCAN FAIL chain 5: " "^SCAN FAIL: 8 of 9 chains" || failures=$((failures + 1))
 expect_failure bypassed "^SCAN FAIL netlist: 1 scan flops are on no chain" || failures=$((failures + 1))
 expect_failure untied_spare "^SCAN FAIL netlist: 1 scan flops are on no chain, first spare_scan_shift_flop" \
-  "^0 spare flops skipped" || failures=$((failures + 1))
+  "^[0-9]* spare flops skipped" || failures=$((failures + 1))
 if [ $failures -ne 0 ]; then
   echo "SCAN SELF-TEST FAIL: $failures damaged netlists were not rejected as expected"
   exit 1

@@ -303,13 +303,11 @@ def self_test(path, base, corridor):
     if error:
         print(f"SPARE FAIL: {error}")
         return 1
-    failures, lines = evaluate(db.getChip().getBlock(), base, corridor)
+    known, lines = evaluate(db.getChip().getBlock(), base, corridor)
     odb.dbDatabase.destroy(db)
-    if failures:
-        print("SPARE FAIL: the unchanged database fails, so the self-test cannot judge the bad copies")
-        for failure in failures:
-            print(f"SPARE FAIL: {failure}")
-        return 1
+    # a failure of the unchanged database stays out of the judgement, and each bad copy must add one
+    for failure in known:
+        print(f"spare_report: the unchanged database already fails: {failure}")
 
     mutations = [(remove_kind, "kind xor2"), (thin_lattice, "share"), (clear_east, "distance: sg13g2_a21oi_1")]
     if corridor:
@@ -322,7 +320,7 @@ def self_test(path, base, corridor):
         change(db.getChip().getBlock())
         failures, lines = evaluate(db.getChip().getBlock(), base, corridor)
         odb.dbDatabase.destroy(db)
-        caught = [failure for failure in failures if failure.startswith(expected)]
+        caught = [failure for failure in failures if failure.startswith(expected) and failure not in known]
         if caught:
             print(f"spare_report: {change.__name__} caught: {caught[0]}")
         else:

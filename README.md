@@ -9,65 +9,70 @@ and streams 32-bit depth words out with a fixed latency. Registers sit on
 the chip's 8-bit register ring. The block is one flat level, `paua_tdn`,
 on IHP SG13G2 at 87.5 MHz with 16 SRAM macros.
 
-![routed layout](doc/images/routed_fix.png)
+![layout](doc/images/routed_metal.png)
 
-*Routed base revision of release 1.2, without the supply grid: history
-banks on the north and south edges, raw-row macros under the north lane,
-the column-statistics pairs above the south lane at the west end of the
-channel, and the clock trunk along the channel's centre line. The box
-marks the 13 cells of the timer change (`doc/images/timer_fix_cells.png`
-shows them close up).*
+*Release 1.3 base without its wires: history banks on the north and south
+edges, raw-row macros under the north lane, the column-statistics pairs at
+the west end of the channel, and the 89 spare groups (green) on their
+lattice over the channel and the bank lanes, with the 36 corridor buffers
+at the east end of the south bank row. The spare cells that the timer
+change uses are yellow (`doc/images/spare_cells_used.png` shows them close
+up).*
 
-**Status: release 1.2 signed off, both revisions.** Release 1.2 makes a
-complete subframe keep its last lines when the next subframe starts early,
-as a functional ECO on the routed base of release 1.1 (`doc/release.rst`).
-For this release the release 1.1 base was rebuilt with `make gds` from an
-empty build folder (flow of 6280b92, RTL 41e0820) and signed off again
-(SIGNOFF PASS, 30 checks). `make fix` and `make eco-fix` (scripts of
-commit 10f6e03) made the two fixed revisions from it, and `signoff run`
-gave SIGNOFF PASS on each (30 checks each, `--record`), with `rtl`,
-`equiv`, `frozen`, the power budget and the ECO's 400-cell goal passing.
-The project's own checks passed on both. `signoff run --release` then gave SIGNOFF PASS
-on both (31 checks each); a first attempt on the fixed base had been
-killed for lack of memory with five sign-off runs at once. No single `make signoff` from a clean checkout was run for this
-release, and the 1.1 south-pin revision was not signed off again for this
-release. The kit's extra DRC rules are not run (see below).
+**Status: release 1.2 signed off, both revisions. Release 1.3 built and
+signed off in the working build, not yet released.** Release 1.3 is the
+tapeout database: the base layers of release 1.1 with 89 spare groups and
+the 36 corridor buffers added (the spared base), and on them the timer
+change of release 1.2 and the south-pin revision, each in metal only
+(`doc/release.rst`). In the working build, stage by stage with the scripts
+of commit e5a2837 on the release 1.1 base rebuilt for release 1.2,
+`signoff run --record` gave SIGNOFF PASS on all three, the spared base
+and the release 1.3 base and south-pin revision (30 checks each), with
+`frozen` holding `base_layers` and 0 cells added, resized or moved on
+both metal-only changes. The scripts have
+since changed in one point, two spare diodes in each group instead of
+one; that spare stage ran on the same base with its spare report and the
+layout and `frozen` checks passing, but the metal-only stages were not run
+on it. The one clean-checkout `make signoff` that release 1.3 needs, and
+`signoff run --release` on both release 1.3 revisions, have not been run,
+and the kit's extra DRC rules have not been run on a release 1.3 GDS. The
+spare flops reach only 1,048 um of the 250-um target (listed in
+`signoff/pending`, see below).
 
 ## Targets and results
 
-Figures come from `signoff run` on each fixed revision for this release
-(`runs/signoff.csv`, `runs/README.rst`, last row) and from the project's
-own checks on the same databases. Timing is at the slow corner (1.08 V,
-125 C) with maximum RC, 5% OCV and 0.35 ns setup uncertainty, in both
-modes; hold at the fast corner with minimum RC. Release 1.1's figures,
-from the clean-checkout `make signoff` of commit 6280b92, are in
-`doc/release.rst`; the 1.1 base rebuilt for this release gave the same
-ones (90.51 mW, +0.413 and +0.030 ns).
+Figures come from `signoff run --record` on each release 1.3 revision in
+the working build (scripts of commit e5a2837, spared base with one diode
+in each group; `runs/signoff.csv`, `runs/README.rst`) and from the
+project's own checks on the same databases. They are not yet those of a
+release run. Timing is at the slow corner (1.08 V, 125 C) with maximum RC,
+5% OCV and 0.35 ns setup uncertainty, in both modes; hold at the fast
+corner with minimum RC. The signed-off figures of release 1.2 (setup
++0.413 ns, hold +0.030 ns, 90.51 and 90.56 mW) and of the earlier
+releases are in `doc/release.rst`.
 
-| target | specification | fixed base | fixed south-pin revision |
-|---|---|---|---|
-| pixel clock | 87.5 MHz (11.428 ns) | setup WNS +0.413 ns | setup WNS +0.413 ns |
-| hold | no violation, slow and fast corners | WNS +0.030 ns (fast) | WNS +0.030 ns (fast) |
-| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass; port-register skew 0.130 ns | taps 5.1 ns, depth 6.2 ns in the SDC; `sdc`, `constrained` pass; port-register skew 0.130 ns |
-| clock insertion delay | at most 3.0 ns | 2.769 ns (`make clock-report`, extracted), as in 1.1 | 2.769 ns, the fixed base's |
-| clock skew | at most 0.6 ns | 0.538 ns, as in 1.1 | 0.538 ns, the fixed base's |
-| clock slew | 150 ps at typical | 133.1 ps | 133.1 ps |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | met | met |
-| throughput | 1 pixel per clock | 1.0 (bench) | same RTL |
-| depth latency | within h line periods + 40 clocks | 10 clocks of margin (bench) | same RTL |
-| power | at most 95 mW at typical on the workload | 90.51 mW | 90.56 mW |
-| clock network power | at most 20 mW | 15.95 mW | 15.95 mW |
-| static IR drop | within 3% per rail | 0.075% (0.894 mV) worst rail | 0.075% (0.894 mV) worst rail |
-| outline | about 3:2 at 54% starting utilization | core 4,294.08 x 2,823.66 um (1.52), 56.8% final | same outline |
-| pin edges | taps west, depth east (ECO: east half of south edge), ring north | as in 1.1 | held (`--eco` against the fixed base) |
-| routing and antennas | no violation | 0 and 0 | 0 and 0 |
-| DRC, LVS | clean, no waiver | main deck 0 markers; LVS passes | main deck 0 markers; LVS passes |
-| ECO size | at most 400 cells added, resized or moved | 13 added (12 gates, 1 register), 0 resized, 0 moved, against the 1.1 base | 36 added (the depth-pin buffers), 0 resized, 0 moved, against the fixed base |
-| ECO clock tree | unchanged (timer change: one added sink) | `frozen` passes on placement, clock tree, ports and outline, with `giving_way` listed | `frozen` passes on ports, clock tree, logic and outline |
-| equivalence | to the patched RTL and its fresh synthesis | `rtl` and `equiv` pass | `rtl` and `equiv` pass |
-| size | about 32,000 cells | 45,122 logic cells (limit 64,000) | same netlist plus buffers |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% (both benches; 86.7%, 70% by the locked bench alone) | same RTL |
-| coverage | 90% of lines and branches | 100% lines, 99.1% branches | same RTL |
+| target | specification | spared base | release 1.3 base | release 1.3 south-pin |
+|---|---|---|---|---|
+| pixel clock | 87.5 MHz (11.428 ns) | setup WNS +0.415 ns | setup WNS +0.257 ns | setup WNS +0.257 ns |
+| hold | no violation, slow and fast corners | WNS +0.031 ns (fast) | WNS +0.031 ns (fast) | WNS +0.031 ns (fast) |
+| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass; port-register skew 0.130 ns | the same | taps 5.1 ns, depth 6.2 ns in the SDC; `sdc`, `constrained` pass |
+| clock insertion delay | at most 3.0 ns | 2.770 ns (`make clock-report`, extracted) | 2.770 ns | 2.770 ns |
+| clock skew | at most 0.6 ns | 0.535 ns | 0.535 ns | 0.535 ns |
+| clock slew | 150 ps at typical | 133.1 ps | 133.1 ps | 133.1 ps |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | met | met | met |
+| throughput, latency | 1 pixel per clock; h line periods + 40 clocks | 1.0; 10 clocks of margin (bench) | the same | the same |
+| power | at most 95 mW at typical on the workload | 90.69 mW | 90.69 mW | 90.74 mW |
+| clock network power | at most 20 mW | 15.98 mW | 15.98 mW | 15.98 mW |
+| static IR drop | within 3% per rail | 0.075% worst rail | 0.075% | 0.075% |
+| outline, pin edges | about 3:2 at 54%; taps west, depth east (ECO: east half of south edge), ring north | as in 1.1, 57.0% final | as in 1.1 | depth pins on the south edge (`--eco` check) |
+| routing, antennas, DRC, LVS | clean, no waiver | 0, 0, main deck 0 markers, LVS passes | the same | the same |
+| spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,772 with ties (2.6%); logic kinds within 243 um, flops 1,048 um | 18 used, 1,391 free | 36 corridor buffers used, 1,355 free |
+| ECO size | at most 400 cells added, resized or moved | 1,683 added (spares, the spared base's own goal) | 0 (`frozen` with `base_layers`) | 0 (`frozen` with `base_layers`) |
+| ECO clock tree | unchanged | `frozen` passes, the 40 spare flops listed as sinks | `frozen` passes | `frozen` passes |
+| equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass (1.1 RTL) | `rtl`, `equiv` pass (patched RTL) | `rtl`, `equiv` pass (patched RTL) |
+| size | about 32,000 cells | 45,375 logic cells (limit 64,000) | the same cells | the same cells |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 75% (locked bench) | 86.7%, 80% (both benches) | the same |
+| coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.1% | the same |
 
 ## What is closed and what is open
 
@@ -107,9 +112,33 @@ Closed:
   all nine chains, the four-state check on the patched RTL, the ECO's
   macro places and pin sides, and clock insertion delay and skew (equal
   to release 1.1's: 2.769 and 0.538 ns, one sink more);
-- the hand-off views of both fixed revisions (`make views`).
+- the hand-off views of both fixed revisions of release 1.2 (`make
+  views-fix views-eco-fix`);
+- release 1.3 in the working build: the spare stage (`make spare`,
+  `eco/spare_cells.tcl`, 89 groups on a staggered lattice,
+  `doc/floorplan.rst`, spare cells), the timer change in metal only
+  (`make metal`, `eco/timer_metal.tcl`, 17 spare gates and a spare flop)
+  and the south-pin revision in metal only (`make eco-metal`,
+  `eco/south_pins_metal.tcl`), with antenna repair by jumpers and spare
+  diodes only (`eco/metal_only.tcl`); SIGNOFF PASS on the spared base and
+  the release 1.3 base, and the own checks on all three (clock report,
+  scan shift with the tied spare flops skipped and counted, the
+  subframe-order bench on both release 1.3 netlists, floorplan and ECO
+  checks with their self-tests, the spare report and its self-test);
+- design review R14 to R19 (`doc/design_review.rst`).
 
 Open:
+- release 1.3 is not released: no clean-checkout `make signoff` of its
+  scripts and no `signoff run --release` on its two revisions yet; the
+  spare stage of the final scripts (two diodes in each group) has not had
+  the metal-only stages and the full sign-off run on it (`doc/release.rst`);
+- the spare flops reach 1,048 um of the 250-um target, since a spare flop
+  must hang on an early ungated `pix_clk` leaf with a free slot and none
+  lies near the channel's east end (`signoff/pending`,
+  `runs/spare_cells.rst`);
+- the kit's extra DRC rules have not run on a release 1.3 GDS
+  (`signoff/paua_tdn_drc_extra.toml`, `runs/drc_deck.rst`);
+- the hand-off views of release 1.3 have not been built (`make views`);
 - DRC: the kit's extra rules (latch-up, front-end and metal extras) are
   left out with `extra_rules = false`, as the command's release bars do
   for a block of over 10,000 cells; on an earlier GDS seven of their nine
@@ -167,7 +196,9 @@ last run at 8 threads on an idle machine, commit 508e1bf, took 12 minutes.
 | `make outline` | sizes the core from the synthesized area into `flow/outline.mk` |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global and detailed routing, fill and GDS |
 | `make clock-trim`, `make route-repair` | the clock trim and the repair on the routed database, both in the chain to GDS |
-| `make signoff` | release 1.2: the base, the timer change and the south-pin revision on it to GDS, `signoff run` on both fixed revisions two at a time, and the project's own checks on each; `make signoff-1.1` does the same for the release 1.1 pair |
+| `make signoff` | release 1.3: the base of 1.1, the spared base and both metal-only revisions to GDS, `signoff run --record` on the spared base beside the metal-only stages, then on both release 1.3 revisions two at a time, and the project's own checks on all three (`make metal-checks`); `make signoff-1.2` and `make signoff-1.1` do the same for the earlier releases |
+| `make spare`, `make metal`, `make eco-metal` | the spare stage on the routed base of 1.1, and the timer change and the south-pin revision on it in metal only |
+| `make spare-report`, `make metal-image` | the spare report (count and reach by kind) with its self-test, and the picture of the release 1.3 base |
 | `make fix-rtl`, `make fix-synth` | the patched RTL copy (`eco/frame_timing.patch`) and its fresh synthesis, which `equiv` compares with |
 | `make fix`, `make eco-fix` | the timer change on the routed base (`eco/timer_fix.tcl`), and the south-pin revision made again on the fixed base |
 | `make order-bench`, `make order-bench-netlist` | the subframe-order bench on the patched RTL, and on a final gate netlist (`ORDER_ODB`, the fixed base by default) |
@@ -178,7 +209,7 @@ last run at 8 threads on an idle machine, commit 508e1bf, took 12 minutes.
 | `make image`, `make routed-image` | the layout pictures |
 | `make eco` | the south-pin revision on the routed base (`eco/south_pins.tcl`) |
 | `make eco-signoff-run`, `make eco-checks` | `signoff run` of the south-pin revision, and its clock, scan, macro and pin checks |
-| `make views` | GDS, LEF, Liberty at each corner, netlist, SPEF, each mode's SDC and the pin plan, for both fixed revisions (`views-base` and `views-eco` for release 1.1) |
+| `make views` | GDS, LEF, Liberty at each corner, netlist, SPEF, each mode's SDC and the pin plan, for both release 1.3 revisions (`views-fix` and `views-eco-fix` for release 1.2, `views-base` and `views-eco` for release 1.1) |
 | `make ci` | the checks that CI runs |
 
 Tools that the project needs: the machine's `signoff` command (the
