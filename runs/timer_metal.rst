@@ -106,7 +106,7 @@ hold WNS (fast, min RC)        +0.031 ns            +0.031 ns            +0.031 
 power, clock network           90.69, 15.98 mW      90.69, 15.98 mW      90.74, 15.98 mW
 cells added, resized, moved    1,683, 0, 0          0, 0, 0              0, 0, 0
 nets rerouted (``frozen``)     613                  49                   77
-run time                       82 min               79 min               78 min
+run time                       82 min               79 min               63 min
 =============================  ===================  ===================  ===================
 
 The setup slack of both release 1.3 revisions is the timer change's path
