@@ -116,3 +116,20 @@ through the early start; it was +0.073 ns on the placement estimate and is
 within the 40 spare sinks. The subframe-order bench passes all 12 runs on
 the gate netlists of both release 1.3 revisions, and scan shift passes on
 the spared base with its 40 tied spare flops skipped.
+
+On the spared base of the final scripts
+---------------------------------------
+
+``eco/timer_metal.tcl`` also ran on the spared base with two diodes in
+each group (the scripts of this record's commit). The mapping, the cells
+used and the slack before routing are the same as above, since the
+groups and their logic cells are. After routing, one net broke the
+antenna rule after the jumpers and took a spare diode of group 57, and the
+rule then held::
+
+    timer_metal: spare_g57_diode_1 on net21850, 40.9 um from its load place16997/A
+    timer_metal: antennas clean after 1 rounds of spare diodes
+    timer_metal: 435686 cells, each with its master and place of the spared base
+
+Its GDS was built; the south-pin revision and the sign-off were not run on
+it.
