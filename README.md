@@ -139,6 +139,7 @@ Open:
 - the kit's extra DRC rules have not run on a release 1.3 GDS
   (`signoff/paua_tdn_drc_extra.toml`, `runs/drc_deck.rst`);
 - the hand-off views of release 1.3 have not been built (`make views`);
+- CI takes 32 minutes at 8 threads, over the 20-minute aim (see below);
 - DRC: the kit's extra rules (latch-up, front-end and metal extras) are
   left out with `extra_rules = false`, as the command's release bars do
   for a block of over 10,000 cells; on an earlier GDS seven of their nine
@@ -184,11 +185,13 @@ placement, then checks the placed design against the floorplan and scan
 targets, shifts a pattern through every scan chain and runs the early
 sign-off on it. The flow goes past global placement because the keep-outs
 are only held once the column update has been moved into its lane and
-legalized. A run of `.ci/run` in a clean clone of commit 14f561e with
-an empty HOME passed in 31
-minutes at 4 threads, on a machine busy with two flow runs; it is over the
-20-minute aim, mostly from the mutants of the patched RTL (754 s). The
-last run at 8 threads on an idle machine, commit 508e1bf, took 12 minutes.
+legalized. `.ci/run` pins the thread count at 8. A run of it in a clean
+clone of commit 3e608f9 with an empty HOME passed in 32 minutes (1,919 s),
+on a machine that was idle but for the last 7 minutes of one GDS step at
+its start. That is over the 20-minute aim; the mutants of the patched RTL
+took 707 s of it. The last run of release 1.1, at 8 threads on an idle
+machine (commit 508e1bf), took 12 minutes, before the second bench and its
+mutants were added.
 
 | target | does |
 |---|---|
