@@ -313,6 +313,15 @@ spare-report: $(SPARE_RESULTS)/6_final.gds
 	openroad -python -exit -no_splash tests/spare_report.py --base $(RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.odb
 	openroad -python -exit -no_splash tests/spare_report.py --self-test $(SPARE_RESULTS)/6_final.odb
 
+# the reach that a spare flop could have under three clock-attachment rules on the release 1.1
+# base (eco/clock_sites.tcl, eco/flop_reach_bound.py; runs/spare_cells.rst, flop reach)
+.PHONY: flop-reach-bound
+flop-reach-bound: $(RESULTS)/6_final.gds
+	mkdir -p build/spare
+	ECO_BASE=$(RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/$(CONSTRAINTS) SITES_OUT=$(CURDIR)/build/spare/clock_sites.txt \
+	  $(ORFS) FLOW_VARIANT=clock_sites run RUN_SCRIPT=$(CURDIR)/eco/clock_sites.tcl RUN_LOG_NAME_STEM=clock_sites
+	python3 eco/flop_reach_bound.py build/spare/clock_sites.txt | tee build/spare/flop_reach_bound.txt
+
 metal-checks: $(ECO_METAL_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k spare-report
 	openroad -python -exit -no_splash tests/spare_report.py --pool --base $(SPARE_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.odb

@@ -87,5 +87,46 @@ fails on two kinds:
   hang on an early ungated leaf within 250 um of the east end of the
   channel. This is open (README).
 
+Flop reach
+----------
+
+The spare flops miss the 250-um reach in three attempts, each with a
+different attachment rule. The first is the stage's own rule (a branch of
+at most about 50 um to an early ungated ``pix_clk`` leaf of scan flops
+with a free slot), built above: 1,048.1 um. The other two are bounds:
+they ask how near any allowed clock net comes, not where a flop would be
+placed. ``make flop-reach-bound`` (``eco/clock_sites.tcl`` and
+``eco/flop_reach_bound.py``) reads every buffered clock net of the
+routed base of release 1.1, with its root (port or clock gate), fanout
+and latest sink arrival at the slow corner. For each rule it gives the
+largest distance from a standard cell to a pin of an allowed net, and a
+lower bound for a flop on such a net: the distance to the pins' bounding
+box, which holds the net's wire except for detours, less the 50-um branch.
+Output of the run on the working build's release 1.1 base
+(``build/spare/flop_reach_bound.txt``)::
+
+    flop_reach_bound: 68642 standard cells, 2472 buffered clock nets, latest sink 2.769 ns; roots {'pix_clk': 506, 'sg13g2_slgcp_1': 1926, 'ring_clk': 40}
+    rule       nets  largest to a pin  bound with branch  cells beyond  farthest cell
+    plan        115         1075.0 um          1014.1 um         15518  wire23542 (sg13g2_buf_4) at (4107.8, 1419.4)
+    ungated     506         1004.6 um           494.5 um          2542  wire23548 (sg13g2_buf_4) at (4127.5, 1461.0)
+    any        2472          751.5 um           494.5 um           261  wire23542 (sg13g2_buf_4) at (4107.8, 1419.4)
+    cells farther than 250 um from every clock net, by kind: sg13g2_buf_8 102, sg13g2_buf_2 71, sg13g2_buf_4 66, sg13g2_antennanp 11, sg13g2_buf_1 10, sg13g2_nand2_1 1
+
+* ``ungated`` lets a flop hang on any ungated ``pix_clk`` net, whatever
+  its level, fanout or arrival, so it ignores the free slot, the 0.1-ns
+  rule and the skew. The flop still stays at least 494.5 um from some
+  cell, and 1,004.6 um from the nearest pin.
+* ``any`` also allows nets behind the 1,926 clock nets' gates and the
+  ``ring_clk`` nets. This also sets aside the rule that the leaf be ungated,
+  and still gives at least 494.5 um.
+
+The 261 cells that lie more than 250 um from every clock net are
+repeaters, antenna diodes and one NAND on long nets in the east of the
+channel. No register lies there. A 250-um reach for the spare flops would
+need a new clock branch of several hundred micrometres into that area.
+The spare stage keeps the base's clock tree, and the spare-cell rules allow a
+branch of at most about 50 um, so both exclude it. The miss stays in
+``signoff/pending`` with the built figure of 1,048.1 um.
+
 Sign-off of the spared base and the release 1.3 revisions made on it are in
 :doc:`timer_metal`.
