@@ -188,8 +188,12 @@ are only held once the column update has been moved into its lane and
 legalized. `.ci/run` pins the thread count at 8. A run of it in a clean
 clone of commit 3e608f9 with an empty HOME passed in 32 minutes (1,919 s),
 on a machine that was idle but for the last 7 minutes of one GDS step at
-its start. That is over the 20-minute aim; the mutants of the patched RTL
-took 707 s of it. The last run of release 1.1, at 8 threads on an idle
+its start. That is over the 20-minute aim. The flow through
+detailed placement sets it: in that run synthesis took 9.0 minutes,
+global placement 9.2, the placement repair 3.6 and detailed placement 2.9,
+while the benches, coverage and mutants (707 s for the patched RTL's
+mutants) ran beside them. Synthesis and placement are the release flow's
+own steps, so CI keeps them as they are. The last run of release 1.1, at 8 threads on an idle
 machine (commit 508e1bf), took 12 minutes, before the second bench and its
 mutants were added.
 
