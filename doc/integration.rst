@@ -139,6 +139,15 @@ the block's.
 TopMetal2 is not used inside the block and belongs to the top level.
 Signals use Metal1 to Metal5 only.
 
+Density fill
+------------
+
+The block's GDS holds standard-cell fill in its rows but no density fill
+on any layer. Its sign-off runs leave the kit's density rules out (the
+command prints ``density was not checked`` on every run), so the chip's
+fill must cover the block's area and be checked for density at the top
+level.
+
 Scan
 ----
 

@@ -489,3 +489,23 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck)
      - 0 cells added, resized or moved; 36 corridor buffers used; 90.74 mW, clock 15.98 mW
      - :doc:`timer_metal`
+   * - the kit's extra DRC rules on the release 1.3 base's GDS (working build, final scripts; ``signoff/paua_tdn_drc_extra.toml``, ``--only drc``)
+     - adb462e (GDS), 899d138 (configuration)
+     - ``signoff run --only drc`` with the extra rules, patience 3, 4 parts at a time: PASS, 3 h 07 min
+     - -
+     - -
+     - -
+     - -
+     - 0 in all nine parts (main deck and extra rules)
+     - the SRAMs are black boxes; density not checked
+     - :doc:`drc_deck`
+   * - reach of a spare flop under wider clock-attachment rules (``make flop-reach-bound`` on the release 1.1 base)
+     - 8dd86f6
+     - analysis of the routed base, no change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every ungated ``pix_clk`` net: 1,004.6 um to a pin; every clock net: 751.5 um, at least 494.5 um with a 50-um branch
+     - :doc:`spare_cells`

@@ -70,14 +70,62 @@ every run::
 Release 1.3
 -----------
 
-The extra rules are run apart from the sign-off with
+The extra rules ran apart from the sign-off, with
 ``signoff/paua_tdn_drc_extra.toml`` (the spared base's configuration with
-``extra_rules = true`` and the time-outs tripled) and ``--only drc`` with
-an output folder of its own, on the GDS of the release 1.3 base
-(``-D results=build/flow/results/ihp-sg13g2/paua_tdn/metal``), or, for
-the front-end and latch-up parts, on the spared base's GDS, since
-``frozen`` with ``base_layers`` proves the base layers of the two equal.
-Started after the flow and the three release 1.3 stages, the deck would
-not end within the session that built them, so it has not been run yet;
-the main deck passed with no marker on the spared base and both release
-1.3 revisions.
+``extra_rules = true`` and ``patience = 3``, time-outs tripled to 540
+minutes), ``--only drc``, ``-j 4`` and an output folder of its own::
+
+    signoff run signoff/paua_tdn_drc_extra.toml --only drc \
+      -D results=build/flow/results/ihp-sg13g2/paua_tdn/metal2 -j 4 --out build/signoff/drc_extra
+
+The GDS is that of the release 1.3 base built in the working build with
+the final scripts (commit adb462e onwards: two spare diodes in each group,
+the timer change in metal only, one spare diode used for its antennas).
+The run started at 11:47 UTC on a machine that was also running the
+release run's flow at 8 threads. The command first held the GDS to the
+database and wrote ``checked.gds``, which took 25 minutes, and then ran
+the parts four at a time, one thread each. Like the earlier run, it ran
+flat over the SRAM arrays.
+
+======  ==================================================  ==========  ==========
+part    rules                                               time (s)    markers
+======  ==================================================  ==========  ==========
+wells   main deck, NWell and NBuLay tables                  736         0
+front   main deck, front-end tables (Activ to ThickGateOx)  652         0
+back    main deck, metal and via tables                     661         0
+extra0  NW, PWB, NBL, Act, AFil, TGO, Gat, GFil, pSD        6,992       0
+extra1  LU.a                                                1,106       0
+extra2  LU.d                                                1,149       0
+extra3  LU.d1                                               1,104       0
+extra4  LU.c, LU.c1                                         9,713       0         
+extra5  Metal1 to Metal5 .c, .c1 and .d, fill, via, slot    762         0
+======  ==================================================  ==========  ==========
+
+Every part ran to a verdict, and none found a marker. The latch-up part
+with LU.c and LU.c1 (``extra4``) took the longest, 9,713 s, and the
+front-end part 6,992 s. Both were within the tripled time-out. The run
+ended at 14:54 UTC, 3 h 07 min after it started, and the command
+printed::
+
+    PASS  drc          3 of 3 items passed, 11202 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL paua_tdn_drc_extra (not signed off): 1 passed; not run: lock, design, ...
+
+``SIGNOFF PARTIAL`` is expected, since only ``drc`` was asked for. The
+command's two notes give the limits of this verdict. The kit's SRAM
+macros were not checked inside. Layer density was not checked, here or
+in any sign-off run of the project: no configuration asks for the kit's
+density rules (``decks.density``), and the command prints the same note
+on every run. The block's GDS has no density fill of its own, so fill and
+density are left to the chip's top level (:doc:`../doc/integration`).
+
+The GDS is the working build's, not the release run's. It was built from
+the same scripts and the same release 1.1 base flow, and the release run
+builds it again. A later run of the deck on the release run's GDS would
+confirm that the two match. The front-end and latch-up parts
+(``extra0`` to ``extra4``) check the base layers, which ``frozen`` with
+``base_layers`` proves equal on both release 1.3 revisions. The metal
+part (``extra5``) checks only this revision's metal, not the south-pin
+revision's.
+
