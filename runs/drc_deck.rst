@@ -120,10 +120,20 @@ density rules (``decks.density``), and the command prints the same note
 on every run. The block's GDS has no density fill of its own, so fill and
 density are left to the chip's top level (:doc:`../doc/integration`).
 
-The GDS is the working build's, not the release run's. It was built from
-the same scripts and the same release 1.1 base flow, and the release run
-builds it again. A later run of the deck on the release run's GDS would
-confirm that the two match. The front-end and latch-up parts
+The GDS is the working build's. The release run of commit 899d138
+(:doc:`release13`) built it again, and ``tests/gds_same.py`` finds the
+two equal, record for record, except for the time stamps in the library
+and structure headers::
+
+    $ tests/gds_same.py <release run>/metal/6_final.gds <working build>/metal2/6_final.gds
+    gds_same: 9799762 records equal, time stamps aside
+
+The same holds for the release 1.1 base (9,653,201 records) and the spared
+base (9,797,388 records). Their DEF files are also equal, apart from the
+header. The script's self-test changes one coordinate of a copy, and the
+script then reports the copy as different
+(``tests/gds_same.py --self-test``). The verdict therefore stands for the
+release run's GDS of the release 1.3 base. The front-end and latch-up parts
 (``extra0`` to ``extra4``) check the base layers, which ``frozen`` with
 ``base_layers`` proves equal on both release 1.3 revisions. The metal
 part (``extra5``) checks only this revision's metal, not the south-pin

@@ -19,25 +19,22 @@ at the east end of the south bank row. The spare cells that the timer
 change uses are yellow (`doc/images/spare_cells_used.png` shows them close
 up).*
 
-**Status: release 1.2 signed off, both revisions. Release 1.3 built and
-signed off in the working build, not yet released.** Release 1.3 is the
-tapeout database: the base layers of release 1.1 with 89 spare groups and
-the 36 corridor buffers added (the spared base), and on them the timer
-change of release 1.2 and the south-pin revision, each in metal only
-(`doc/release.rst`). In the working build, stage by stage with the scripts
-of commit e5a2837 on the release 1.1 base rebuilt for release 1.2,
-`signoff run --record` gave SIGNOFF PASS on all three, the spared base
-and the release 1.3 base and south-pin revision (30 checks each), with
-`frozen` holding `base_layers` and 0 cells added, resized or moved on
-both metal-only changes. The scripts have
-since changed in one point, two spare diodes in each group instead of
-one; that spare stage ran on the same base with its spare report and the
-layout and `frozen` checks passing, but the metal-only stages were not run
-on it. The one clean-checkout `make signoff` that release 1.3 needs, and
-`signoff run --release` on both release 1.3 revisions, have not been run,
-and the kit's extra DRC rules have not been run on a release 1.3 GDS. The
-spare flops reach only 1,048 um of the 250-um target (listed in
-`signoff/pending`, see below).
+**Status: release 1.2 signed off, both revisions. Release 1.3 not yet
+released.** Release 1.3 is the tapeout database: the base layers of
+release 1.1 with 89 spare groups and the 36 corridor buffers added (the
+spared base), and on them the timer change of release 1.2 and the
+south-pin revision, each in metal only (`doc/release.rst`). Its release
+run, one `make signoff` from a clean clone of commit 899d138 in an empty
+build folder at 8 threads, started at 11:43 UTC on 2026-12-23. It built
+the release 1.1 base, the spared base and both release 1.3 revisions,
+each equal to the working build's databases (DEF and GDS, time stamps
+aside). `signoff run --record` gave SIGNOFF PASS on the spared base. The
+sign-off of the two release 1.3 revisions was still running when this was
+written (`runs/release13.rst`). `signoff run --release` has not been run
+on them yet. The kit's extra DRC rules ran to a verdict in all nine parts
+on the release 1.3 base's GDS, with no marker (`runs/drc_deck.rst`). The
+spare flops reach only 1,048 um of the 250-um target. This miss is listed
+in `signoff/pending`, after three attempts (see below).
 
 ## Targets and results
 
@@ -128,24 +125,25 @@ Closed:
 - design review R14 to R19 (`doc/design_review.rst`).
 
 Open:
-- release 1.3 is not released: no clean-checkout `make signoff` of its
-  scripts and no `signoff run --release` on its two revisions yet; the
-  spare stage of the final scripts (two diodes in each group) has not had
-  the metal-only stages and the full sign-off run on it (`doc/release.rst`);
-- the spare flops reach 1,048 um of the 250-um target, since a spare flop
-  must hang on an early ungated `pix_clk` leaf with a free slot and none
-  lies near the channel's east end (`signoff/pending`,
-  `runs/spare_cells.rst`);
-- the kit's extra DRC rules have not run on a release 1.3 GDS
-  (`signoff/paua_tdn_drc_extra.toml`, `runs/drc_deck.rst`);
+- release 1.3 is not released: its release run (`runs/release13.rst`)
+  had not finished its release 1.3 sign-off runs when this was written,
+  and `signoff run --release` has not been run on its two revisions;
+- the spare flops reach 1,048 um of the 250-um target. A spare flop must
+  hang on an early ungated `pix_clk` leaf with a free slot, and no clock
+  net of the base at all, gated or not, comes within 494.5 um of the
+  repeaters in the east of the channel (`make flop-reach-bound`;
+  `signoff/pending`, `runs/spare_cells.rst`);
 - the hand-off views of release 1.3 have not been built (`make views`);
 - CI takes 32 minutes at 8 threads, over the 20-minute aim (see below);
-- DRC: the kit's extra rules (latch-up, front-end and metal extras) are
-  left out with `extra_rules = false`, as the command's release bars do
-  for a block of over 10,000 cells; on an earlier GDS seven of their nine
-  parts found no marker and two had not finished after 144 minutes
-  (`runs/drc_deck.rst`), and they have not yet been run on a final GDS of
-  release 1.2;
+- DRC: the sign-off configurations leave the kit's extra rules out
+  (`extra_rules = false`), as the command's release bars do for a block
+  of over 10,000 cells. Apart from the sign-off, all nine parts of the
+  extra rules ran on the release 1.3 base's GDS with no marker. The
+  south-pin revision's own metal was not checked by the extra metal part,
+  and the extra rules were never run on a release 1.2 GDS
+  (`runs/drc_deck.rst`). The kit's SRAM macros are black boxes to the
+  deck. No sign-off run checks layer density (`decks.density` is not
+  set), and the block has no density fill (`doc/integration.rst`);
 - the clock delay stages rose from 507 (release 1.0) to 621; the one
   trial with fewer stages gave more skew at global route
   (`runs/clock_power.rst`);
@@ -206,6 +204,8 @@ mutants were added.
 | `make signoff` | release 1.3: the base of 1.1, the spared base and both metal-only revisions to GDS, `signoff run --record` on the spared base beside the metal-only stages, then on both release 1.3 revisions two at a time, and the project's own checks on all three (`make metal-checks`); `make signoff-1.2` and `make signoff-1.1` do the same for the earlier releases |
 | `make spare`, `make metal`, `make eco-metal` | the spare stage on the routed base of 1.1, and the timer change and the south-pin revision on it in metal only |
 | `make spare-report`, `make metal-image` | the spare report (count and reach by kind) with its self-test, and the picture of the release 1.3 base |
+| `make flop-reach-bound` | the reach that a spare flop could have on the release 1.1 base under wider clock-attachment rules (`runs/spare_cells.rst`) |
+| `tests/gds_same.py A B` | whether two GDS files are equal record for record, time stamps aside (`--self-test` shows it failing on a changed coordinate) |
 | `make fix-rtl`, `make fix-synth` | the patched RTL copy (`eco/frame_timing.patch`) and its fresh synthesis, which `equiv` compares with |
 | `make fix`, `make eco-fix` | the timer change on the routed base (`eco/timer_fix.tcl`), and the south-pin revision made again on the fixed base |
 | `make order-bench`, `make order-bench-netlist` | the subframe-order bench on the patched RTL, and on a final gate netlist (`ORDER_ODB`, the fixed base by default) |
