@@ -322,20 +322,49 @@ flop-reach-bound: $(RESULTS)/6_final.gds
 	  $(ORFS) FLOW_VARIANT=clock_sites run RUN_SCRIPT=$(CURDIR)/eco/clock_sites.tcl RUN_LOG_NAME_STEM=clock_sites
 	python3 eco/flop_reach_bound.py build/spare/clock_sites.txt | tee build/spare/flop_reach_bound.txt
 
+# each check is a target of its own, so that with -k one that fails (the spare report's flop
+# reach, listed in signoff/pending) does not stop the others, and make still fails at the end
+METAL_CHECKS = spare-report spare-pool clock-spare scan-spare clock-metal clock-eco-metal order-metal order-eco-metal \
+  xcheck-fix floorplan-spare floorplan-metal floorplan-eco-metal
+.PHONY: $(METAL_CHECKS)
+
 metal-checks: $(ECO_METAL_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -k spare-report
+	$(MAKE) --no-print-directory -k $(METAL_CHECKS)
+
+spare-pool:
 	openroad -python -exit -no_splash tests/spare_report.py --pool --base $(SPARE_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory -k clock-report scan-shift CLOCK_ODB=$(SPARE_RESULTS)/6_final.odb \
-	  CLOCK_TEXT=build/clock/report_spare.txt SCAN_ODB=$(SPARE_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory -k clock-report CLOCK_ODB=$(METAL_RESULTS)/6_final.odb CLOCK_TEXT=build/clock/report_metal.txt
-	$(MAKE) --no-print-directory -k clock-report CLOCK_ODB=$(ECO_METAL_RESULTS)/6_final.odb \
-	  CLOCK_TEXT=build/clock/report_eco_metal.txt
-	$(MAKE) --no-print-directory -k order-bench-netlist ORDER_ODB=$(METAL_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory -k order-bench-netlist ORDER_ODB=$(ECO_METAL_RESULTS)/6_final.odb
+
+clock-spare:
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(SPARE_RESULTS)/6_final.odb CLOCK_TEXT=build/clock/report_spare.txt
+
+clock-metal:
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(METAL_RESULTS)/6_final.odb CLOCK_TEXT=build/clock/report_metal.txt
+
+clock-eco-metal:
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO_METAL_RESULTS)/6_final.odb CLOCK_TEXT=build/clock/report_eco_metal.txt
+
+# the scan shift and the order bench share build/scan/shift, so they run one after the other
+scan-spare:
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(SPARE_RESULTS)/6_final.odb
+
+order-metal: scan-spare
+	$(MAKE) --no-print-directory order-bench-netlist ORDER_ODB=$(METAL_RESULTS)/6_final.odb
+
+order-eco-metal: order-metal
+	$(MAKE) --no-print-directory order-bench-netlist ORDER_ODB=$(ECO_METAL_RESULTS)/6_final.odb
+
+xcheck-fix:
 	XCHECK_FIX=1 bash tests/xcheck.sh
+
+# floorplan and ECO checks: each revision against the one that it was made from
+floorplan-spare:
 	./tests/check_floorplan.py --eco $(RESULTS)/6_final.odb --base-pins $(SPARE_RESULTS)/6_final.odb
+
+floorplan-metal:
 	./tests/check_floorplan.py --eco $(SPARE_RESULTS)/6_final.odb --base-pins $(METAL_RESULTS)/6_final.odb
 	./tests/check_floorplan.py --self-test --eco $(SPARE_RESULTS)/6_final.odb --base-pins $(METAL_RESULTS)/6_final.odb
+
+floorplan-eco-metal:
 	./tests/check_floorplan.py --eco $(METAL_RESULTS)/6_final.odb $(ECO_METAL_RESULTS)/6_final.odb
 	./tests/check_floorplan.py --self-test --eco $(METAL_RESULTS)/6_final.odb $(ECO_METAL_RESULTS)/6_final.odb
 

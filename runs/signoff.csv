@@ -48,20 +48,20 @@ paua_tdn_eco_fix,timed_endpoints,43572
 paua_tdn_eco_fix,wire_length_um,4.72045e+06
 paua_tdn_eco_metal,bench_latency_margin_clocks,10
 paua_tdn_eco_metal,bench_pixels_per_clock,1
-paua_tdn_eco_metal,cell_area_um2,1.07847e+06
+paua_tdn_eco_metal,cell_area_um2,1.07895e+06
 paua_tdn_eco_metal,core_area_um2,1.2125e+07
 paua_tdn_eco_metal,die_area_um2,1.22798e+07
 paua_tdn_eco_metal,eco_changed_cells,0
 paua_tdn_eco_metal,excepted_endpoints,14028
 paua_tdn_eco_metal,exceptions,9
-paua_tdn_eco_metal,hold_slack_ns,0.030727
+paua_tdn_eco_metal,hold_slack_ns,0.030596
 paua_tdn_eco_metal,max_delays_ns,11.428
 paua_tdn_eco_metal,period_ns,11.428
-paua_tdn_eco_metal,power_mw,90.7424
-paua_tdn_eco_metal,setup_slack_ns,0.256749
+paua_tdn_eco_metal,power_mw,90.7423
+paua_tdn_eco_metal,setup_slack_ns,0.37432
 paua_tdn_eco_metal,synth_cells,89869
 paua_tdn_eco_metal,timed_endpoints,43572
-paua_tdn_eco_metal,wire_length_um,4.75814e+06
+paua_tdn_eco_metal,wire_length_um,4.75836e+06
 paua_tdn_fix,bench_latency_margin_clocks,10
 paua_tdn_fix,bench_pixels_per_clock,1
 paua_tdn_fix,cell_area_um2,1.0594e+06
@@ -80,33 +80,33 @@ paua_tdn_fix,timed_endpoints,43572
 paua_tdn_fix,wire_length_um,4.69396e+06
 paua_tdn_metal,bench_latency_margin_clocks,10
 paua_tdn_metal,bench_pixels_per_clock,1
-paua_tdn_metal,cell_area_um2,1.07847e+06
+paua_tdn_metal,cell_area_um2,1.07895e+06
 paua_tdn_metal,core_area_um2,1.2125e+07
 paua_tdn_metal,die_area_um2,1.22798e+07
 paua_tdn_metal,eco_changed_cells,0
 paua_tdn_metal,excepted_endpoints,14028
 paua_tdn_metal,exceptions,9
-paua_tdn_metal,hold_slack_ns,0.030727
+paua_tdn_metal,hold_slack_ns,0.030596
 paua_tdn_metal,max_delays_ns,11.428
 paua_tdn_metal,period_ns,11.428
-paua_tdn_metal,power_mw,90.692
-paua_tdn_metal,setup_slack_ns,0.256749
+paua_tdn_metal,power_mw,90.6919
+paua_tdn_metal,setup_slack_ns,0.37432
 paua_tdn_metal,synth_cells,89869
 paua_tdn_metal,timed_endpoints,43572
-paua_tdn_metal,wire_length_um,4.73201e+06
+paua_tdn_metal,wire_length_um,4.73222e+06
 paua_tdn_spare,bench_latency_margin_clocks,10
 paua_tdn_spare,bench_pixels_per_clock,1
-paua_tdn_spare,cell_area_um2,1.07847e+06
+paua_tdn_spare,cell_area_um2,1.07895e+06
 paua_tdn_spare,core_area_um2,1.2125e+07
 paua_tdn_spare,die_area_um2,1.22798e+07
 paua_tdn_spare,excepted_endpoints,14026
 paua_tdn_spare,exceptions,9
-paua_tdn_spare,hold_slack_ns,0.030808
+paua_tdn_spare,hold_slack_ns,0.030733
 paua_tdn_spare,max_delays_ns,11.428
 paua_tdn_spare,period_ns,11.428
-paua_tdn_spare,power_mw,90.6897
-paua_tdn_spare,setup_slack_ns,0.414563
-paua_tdn_spare,spare_cells_pct,2.44868
+paua_tdn_spare,power_mw,90.6896
+paua_tdn_spare,setup_slack_ns,0.414142
+paua_tdn_spare,spare_cells_pct,2.44551
 paua_tdn_spare,synth_cells,90371
 paua_tdn_spare,timed_endpoints,43566
-paua_tdn_spare,wire_length_um,4.7271e+06
+paua_tdn_spare,wire_length_um,4.72727e+06
