@@ -19,24 +19,28 @@ base, release 1.3           ``signoff/paua_tdn_metal.toml``      spared base, me
 south-pin, release 1.3      ``signoff/paua_tdn_eco_metal.toml``  1.3 base, metal        1.2
 ==========================  ===================================  =====================  ========
 
-**Release 1.3 is not declared yet.** Its release run, one ``make signoff``
-from a clean checkout, has not been made. The figures below come from the
-working build, made stage by stage with the scripts of commit e5a2837.
-The spared base of these figures has one spare diode in each group; the
-scripts now put two in each group (:doc:`floorplan`, spare cells), and
-that stage ran on the same base with the result given below, without the
-metal-only stages after it.
+**Release 1.3 is not declared yet.** Its release run was one ``make
+signoff`` from a clean clone of commit 899d138, in an empty build folder
+at 8 threads, and it finished (``runs/release13.rst``). It built the
+release 1.1 base, the spared base and both revisions, and gave SIGNOFF
+PASS on all three with ``signoff run --record``. ``signoff run
+--release`` on the two release 1.3 revisions is what remains. The figures
+below come from the release run. Its databases equal those of the working
+build, line for line in DEF and record for record in GDS (time stamps
+aside).
 
 Base layers
 ~~~~~~~~~~~
 
-The base layers are those of the spared base: every cell of the release
-1.1 base in its place, and 89 spare groups with 40 spare flops, 361 tie
-cells and the 36 tied corridor buffers of the south-pin revision, 1,772
-cells or 2.6% of the standard cells (:doc:`floorplan`, spare cells;
+The base layers are those of the spared base. Every cell of the release
+1.1 base stays in its place. Added to them are 89 spare groups, 40 of
+them with a spare flop, 178 spare diodes, 361 tie cells and the 36 tied
+corridor buffers of the south-pin revision. That is 1,861 cells, or 2.72%
+of the standard cells (:doc:`floorplan`, spare cells;
 ``runs/spare_cells.rst``). The tie nets and the 40 clock leaves that took
-a spare flop were routed again, and two spare diodes repaired antenna
-violations of neighbouring nets that the router had rerouted.
+a spare flop were routed again (621 nets rerouted in all, by ``frozen``'s
+count). One spare diode repaired the
+antenna rule on a neighbouring net that the router had rerouted.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -45,33 +49,34 @@ Metal-only changes
 figure                                  1.3 base           1.3 south-pin
 ======================================  =================  =================
 start                                   spared base        1.3 base
-spare cells used                        18                 36 corridor buffers
+spare cells used                        19                 36 corridor buffers
 cells added, removed, resized, moved    0                  0
-nets routed again                       42                 77
-antenna repair                          none needed        none needed
+nets routed again                       51                 77
+antenna repair                          one spare diode    none needed
 ======================================  =================  =================
 
 The timer change takes 17 gates and one flop (``giving_way``) from groups
-47, 56 and 57, 143 to 318 um from the decisions' drivers, and stitches the
-flop into its leaf's chain in metal. The south-pin revision moves the
-depth pins as ``eco/south_pins.tcl`` does and connects each to its corridor
-buffer, which now takes the port buffer's net. The pool left after the
-timer change is 1,391 of the 1,411 spare cells, with their 361 ties, and
-1,355 after the south-pin revision; the spare report
-(``tests/spare_report.py --pool``) lists the cells used and the reach of
-the rest.
+47, 56 and 57, and a spare diode of group 57 for the antenna rule
+(``runs/timer_metal.rst``). The flop is stitched into its leaf's chain in
+metal. The south-pin revision moves the depth pins as
+``eco/south_pins.tcl`` does. Each depth pin's net keeps the base's port
+buffer, which now also drives the pin's corridor buffer, and that buffer
+drives the moved pin.
+
+The pool left after the timer change is 1,480 of the 1,500 spare cells,
+with their 361 ties. After the south-pin revision it is 1,444, since that
+revision uses the corridor buffers. ``tests/spare_report.py --pool`` lists
+the cells used and the reach of the rest. The kinds that the timer change used now
+reach 370 to 438 um, and those it did not use stay within 241 um.
 
 Verdicts and figures
 ~~~~~~~~~~~~~~~~~~~~
 
-All three revisions were built in the working build (stage by stage, not
-by one ``make signoff``) and signed with ``signoff run --record``.
-
 =============================  ===================  ===================  ===================
 run                            spared base          1.3 base             1.3 south-pin
 =============================  ===================  ===================  ===================
-``signoff run --record``       SIGNOFF PASS (30)    SIGNOFF PASS (30)    SIGNOFF PASS (30)
-``signoff run --release``      not run              not run              not run
+``signoff run --record``       SIGNOFF PASS (29)    SIGNOFF PASS (29)    SIGNOFF PASS (29)
+``signoff run --release``      -                    no verdict yet       no verdict yet
 ``make clock-report``          pass                 pass                 pass
 scan shift                     pass (40 spare       pass (order bench)   pass (order bench)
                                flops skipped)
@@ -79,14 +84,18 @@ subframe-order bench on the    -                    12 of 12 pass        12 of 1
 gate netlist
 floorplan and ECO checks       pass                 pass, self-test      pass, self-test
                                                     passes               passes
-spare report                   fails on the flop    pool listed          -
-                               reach (see below)
+spare report                   fails on the flop    pool: pass           -
+                               reach (listed)
 =============================  ===================  ===================  ===================
+
+``lock`` reads as not applicable in the clone, since the command finds no
+reference lock beside it. It passes in the working checkout with the same
+lock files.
 
 ==============================  ===========  ===========  ===========  ===========  ===========
 figure                          1.1 base     spared base  1.3 base     1.3 south    limit
 ==============================  ===========  ===========  ===========  ===========  ===========
-setup WNS (slow, max RC)        +0.413 ns    +0.415 ns    +0.257 ns    +0.257 ns     0
+setup WNS (slow, max RC)        +0.413 ns    +0.414 ns    +0.374 ns    +0.374 ns     0
 hold WNS (fast, min RC)         +0.030 ns    +0.031 ns    +0.031 ns    +0.031 ns      0
 ``pix_clk`` insertion delay     2.769 ns     2.770 ns     2.770 ns     2.770 ns     3.0 ns
 ``pix_clk`` skew (own report)   0.538 ns     0.535 ns     0.535 ns     0.535 ns     0.6 ns
@@ -96,42 +105,41 @@ power on the workload (typ)     90.51 mW     90.69 mW     90.69 mW     90.74 mW 
 clock network power             15.95 mW     15.98 mW     15.98 mW     15.98 mW     20 mW
 static IR drop, worst rail      0.075%       0.075%       0.075%       0.075%        3%
 cells added, resized, moved     -            1,683 (*)    0            0            400
-free spare cells (no ties)      -            1,409 (*)    1,391        1,355        -
+free spare cells (no ties)      -            1,499        1,480        1,444        -
 ==============================  ===========  ===========  ===========  ===========  ===========
 
-(*) ``frozen`` does not count the 89 spare diodes, which are physical
-cells like the fill; the spared base's own goal, the share of spare cells,
-is 2.45% by that count and 2.6% with the diodes. Two of the 1,411 spare
-cells (diodes) were used by the spare stage itself.
+(*) ``frozen`` does not count the 178 spare diodes, which are physical
+cells like the fill. By that count the spared base's own goal, the share
+of spare cells, is 2.45%; with the diodes it is 2.72%. The 1.1 base
+column is the release 1.2 rebuild, which the release run reproduced.
 
 The 1.3 base's setup slack is set by the timer change: the path from a
-later line through the early start to the timer's count crosses about
-200 um to group 57 and back (``runs/timer_metal.rst``).
+later line through the early start to the timer's count runs to group 57
+and back (``runs/timer_metal.rst``).
 
+The kit's extra DRC rules, run apart from the sign-off, gave a verdict in
+all nine parts on the 1.3 base's GDS, with no marker
+(``runs/drc_deck.rst``). The front-end and latch-up parts hold for both
+revisions, since ``frozen`` proves their base layers equal.
 
 Open items
 ~~~~~~~~~~
 
-* Release 1.3 is not declared. The one clean-checkout ``make signoff``
-  of its scripts, which builds the 1.1 base, the spared base and both
-  revisions and signs them off, has not been run, nor ``signoff run
-  --release`` on the two release 1.3 revisions.
-* The kit's extra DRC rules have not run on a release 1.3 GDS. The main
-  deck passes with no marker on all three. The extra rules are to run as
-  the first job of a session that starts with the release 1.3 base's GDS
-  built (``signoff/paua_tdn_drc_extra.toml``, ``runs/drc_deck.rst``).
-* The spare flops reach 1,048 um, not 250 um. The rule that a spare flop
-  hangs on an early ungated ``pix_clk`` leaf with a free slot leaves only
-  115 leaves to choose from, none near the channel's east end
-  (``signoff/pending``, ``runs/spare_cells.rst``). Every other kind is
-  within 243 um.
-* The spare stage of the final scripts, with two diodes in each group, ran
-  on the release 1.1 base with its spare report (only the flop reach
-  failing) and the layout and ``frozen`` checks passing. The metal-only
-  stages and the full sign-off ran on the earlier spared base with one
-  diode in each group, whose free diodes reach 452.7 um after two were
-  used in the stage itself.
-* The hand-off views of release 1.3 have not been built.
+* Release 1.3 is not declared until ``signoff run --release`` passes on
+  both revisions.
+* The spare flops reach 1,048 um, not 250 um. A spare flop must hang on
+  an early ungated ``pix_clk`` leaf with a free slot, and no clock net of
+  the base, gated or not, comes within 494.5 um of the repeaters in the
+  east of the channel. Three attempts were made (``signoff/pending``,
+  ``runs/spare_cells.rst``). Every other kind is within 243 um.
+* In the release run, the own checks after the spare report did not run,
+  because of a Makefile bug (now fixed). They were run by hand on that
+  run's databases.
+* The extra DRC rules' metal part did not check the south-pin revision's
+  own metal. The SRAM macros are black boxes to the deck, and layer
+  density is not checked (:doc:`integration`, density fill).
+* The hand-off views of release 1.3 were built from the working build's
+  databases, which equal the release run's, not by the release run.
 
 
 Release 1.2

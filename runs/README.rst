@@ -509,3 +509,13 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - -
      - every ungated ``pix_clk`` net: 1,004.6 um to a pin; every clock net: 751.5 um, at least 494.5 um with a 50-um branch
      - :doc:`spare_cells`
+   * - release run of release 1.3 (``make signoff`` from a clean clone, empty build folder, 8 threads)
+     - 899d138
+     - 1.1 base, spared base, both 1.3 revisions to GDS and ``signoff run --record`` on the three: SIGNOFF PASS (29 each, ``lock`` not applicable in the clone); 5 h 46 min, 34.8 GB peak
+     - +0.414, +0.374, +0.374 (max RC)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (main deck)
+     - 1,861 spare cells (2.72%); 0 cells changed in metal; 90.69, 90.69, 90.74 mW; own checks passed, the flop reach listed
+     - :doc:`release13`

@@ -30,10 +30,20 @@ synthesis of the patched RTL                 14:48        14:58        10 min
 1.3 base, ``eco/timer_metal.tcl`` to GDS     14:58        15:54        56 min
 1.3 south-pin, ``eco/south_pins_metal.tcl``  15:54        16:22        28 min
 ``signoff run --record``, spared base        14:58        16:07        69 min
+``signoff run --record``, 1.3 base            16:22        17:29        67 min
+``signoff run --record``, 1.3 south-pin       16:22        17:28        66 min
+own checks (``make metal-checks``)            17:29        17:29        stopped
 ===========================================  ===========  ===========  ==========
 
 Detailed routing of the base took 62 minutes and global routing 14.
 Synthesis took 7.8 minutes and global placement 9.5.
+
+``make signoff`` ended at 17:29:36 UTC with exit status 2, after a wall
+time of 5 h 46 min 07 s (``/usr/bin/time``). The largest single process
+(a sign-off run) reached 12.1 GB of resident memory. The session's summed
+resident memory peaked at 34.8 GB, at 17:09 UTC, during the two release
+1.3 sign-off runs. The machine then had 34.9 GB in use, the views of the
+south-pin revision included.
 
 Databases
 ---------
@@ -62,11 +72,74 @@ printed::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS paua_tdn_spare: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-In the clone, ``lock`` was not applicable because no reference lock lay
-within reach of that folder. In the working checkout, at the same lock
-files, ``signoff run signoff/paua_tdn_spare.toml --only lock`` passes.
 ``record`` wrote the run's figures to the clone's ``runs/signoff.csv``,
-and they will be copied here when the run ends.
+and they are copied into this repository's.
 
-The sign-off runs of the release 1.3 base and south-pin revision started
-together at 16:22 UTC and were still running when this was written.
+``signoff run --record`` on both release 1.3 revisions printed::
+
+    SIGNOFF PASS paua_tdn_eco_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS paua_tdn_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Each of the three runs reads ``lock`` as not applicable: "there is no
+../shared/lock, so nothing was compared". The command looks for the
+reference lock beside the checkout, and the clone has none there. In the
+working checkout, which has the same lock files,
+``signoff run signoff/paua_tdn_spare.toml --only lock`` passes.
+
+===============================  ============  ============  ============  ========
+figure (sign-off, this run)      spared base   1.3 base      1.3 south     limit
+===============================  ============  ============  ============  ========
+setup WNS, slow, max RC (func)   +0.414 ns     +0.374 ns     +0.374 ns     0
+setup WNS, slow (shift)          +1.714 ns     +1.714 ns     +1.714 ns     0
+hold WNS, fast, min RC           +0.031 ns     +0.031 ns     +0.031 ns     0
+power on the workload (typ)      90.69 mW      90.69 mW      90.74 mW      95 mW
+clock network power              15.98 mW      15.98 mW      15.98 mW      20 mW
+static IR drop, worst rail       0.075%        0.075%        0.075%        3%
+clock slew at typical            133.1 ps      133.1 ps      133.1 ps      150 ps
+cells added                      1,683         0             0             400 (*)
+cells removed, resized, moved    0, 0, 0       0, 0, 0       0, 0, 0       -
+nets routed again                621           51            77            -
+DRC markers (main deck), router  0, 0          0, 0          0, 0          0
+===============================  ============  ============  ============  ========
+
+(*) The 400-cell cap holds for the two metal-only changes. The spared
+base's own goal is ``spare_cells_pct`` (1% to 3%): 2.45% by ``frozen``'s
+count, which leaves out the 178 spare diodes, and 2.72% in the spare
+report, which counts them.
+
+Own checks
+----------
+
+``make metal-checks`` ran the spare report first. It failed, as listed,
+on the flop reach, and because the other checks were later lines of the
+same recipe, none of them ran. The Makefile now gives each check a target
+of its own under ``-k`` (commit 66caf65). The checks that had not run were
+then started at 17:50 UTC by hand on the run's databases in the clone,
+with the same commands:
+
+=========================================  ======================================
+check                                      result
+=========================================  ======================================
+spare report, spared base                  fails only on the flop reach,
+                                           1,048.1 um (listed); every other kind
+                                           within 242.8 um, diodes 233.6 um;
+                                           1,861 cells with 361 ties, 2.72%
+spare report self-test                     pass, all 4 bad copies rejected
+spare pool after the timer change          pass; 20 used (18 timer cells, a
+                                           diode for its antennas, a diode used
+                                           by the spare stage)
+clock report, all three                    pass: insertion 2.770 ns, skew
+                                           0.535 ns
+scan shift, spared base                    pass
+four-state check, patched RTL              pass
+floorplan and ECO checks, with self-tests  pass (spared base against the 1.1
+                                           base; both 1.3 revisions against
+                                           their start, self-tests pass)
+subframe-order bench, 1.3 base netlist     pass, 12 of 12 runs
+subframe-order bench, 1.3 south netlist    pass, 12 of 12 runs
+=========================================  ======================================
+
+``signoff run --release`` on both release 1.3 revisions was started in
+the clone at 17:59 UTC, one run per revision, side by side, each with
+its own ``--out``. They had given no verdict when this was written; their outcome is
+recorded here when they end.

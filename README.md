@@ -19,38 +19,45 @@ at the east end of the south bank row. The spare cells that the timer
 change uses are yellow (`doc/images/spare_cells_used.png` shows them close
 up).*
 
-**Status: release 1.2 signed off, both revisions. Release 1.3 not yet
-released.** Release 1.3 is the tapeout database: the base layers of
-release 1.1 with 89 spare groups and the 36 corridor buffers added (the
-spared base), and on them the timer change of release 1.2 and the
-south-pin revision, each in metal only (`doc/release.rst`). Its release
-run, one `make signoff` from a clean clone of commit 899d138 in an empty
-build folder at 8 threads, started at 11:43 UTC on 2026-12-23. It built
-the release 1.1 base, the spared base and both release 1.3 revisions,
-each equal to the working build's databases (DEF and GDS, time stamps
-aside). `signoff run --record` gave SIGNOFF PASS on the spared base. The
-sign-off of the two release 1.3 revisions was still running when this was
-written (`runs/release13.rst`). `signoff run --release` has not been run
-on them yet. The kit's extra DRC rules ran to a verdict in all nine parts
-on the release 1.3 base's GDS, with no marker (`runs/drc_deck.rst`). The
-spare flops reach only 1,048 um of the 250-um target. This miss is listed
-in `signoff/pending`, after three attempts (see below).
+**Status: release 1.2 signed off, both revisions. Release 1.3 is built
+and signed off by its release run, but not yet declared:**
+`signoff run --release` on its two revisions is still to give its verdict.
+Release 1.3 is the tapeout database. It has the base layers of release
+1.1 with 89 spare groups and the 36 corridor buffers added (the spared
+base). On them, the timer change of release 1.2 and the south-pin
+revision are each made in metal only (`doc/release.rst`).
+
+Its release run was one `make signoff` from a clean clone of commit
+899d138, in an empty build folder at 8 threads. It took 5 h 46 min, with
+a peak of 34.8 GB of summed resident memory (`runs/release13.rst`). It
+built the release 1.1 base, the spared base and both release 1.3
+revisions, and `signoff run --record` gave SIGNOFF PASS on all three.
+The release 1.3 revisions changed 0 cells, and `frozen` held
+`base_layers`.
+
+That run's own checks stopped after the spare report's listed
+flop-reach failure. The Makefile bug behind this is now fixed. The checks
+that had not run were then run on the run's databases, and all passed.
+
+The kit's extra DRC rules ran to a verdict in all nine parts on the
+release 1.3 base's GDS, with no marker (`runs/drc_deck.rst`). The spare
+flops reach only 1,048 um of the 250-um target. This is listed in
+`signoff/pending` after three attempts (see below).
 
 ## Targets and results
 
-Figures come from `signoff run --record` on each release 1.3 revision in
-the working build (scripts of commit e5a2837, spared base with one diode
-in each group; `runs/signoff.csv`, `runs/README.rst`) and from the
-project's own checks on the same databases. They are not yet those of a
-release run. Timing is at the slow corner (1.08 V, 125 C) with maximum RC,
-5% OCV and 0.35 ns setup uncertainty, in both modes; hold at the fast
-corner with minimum RC. The signed-off figures of release 1.2 (setup
+The figures come from the release run of commit 899d138
+(`runs/release13.rst`, `runs/signoff.csv`): `signoff run --record` on
+each release 1.3 revision, and the project's own checks on the same
+databases. Timing is at the slow corner (1.08 V, 125 C) with maximum RC,
+5% OCV and 0.35 ns of setup uncertainty, in both modes; hold is at the
+fast corner with minimum RC. The signed-off figures of release 1.2 (setup
 +0.413 ns, hold +0.030 ns, 90.51 and 90.56 mW) and of the earlier
 releases are in `doc/release.rst`.
 
 | target | specification | spared base | release 1.3 base | release 1.3 south-pin |
 |---|---|---|---|---|
-| pixel clock | 87.5 MHz (11.428 ns) | setup WNS +0.415 ns | setup WNS +0.257 ns | setup WNS +0.257 ns |
+| pixel clock | 87.5 MHz (11.428 ns) | setup WNS +0.414 ns | setup WNS +0.374 ns | setup WNS +0.374 ns |
 | hold | no violation, slow and fast corners | WNS +0.031 ns (fast) | WNS +0.031 ns (fast) | WNS +0.031 ns (fast) |
 | port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass; port-register skew 0.130 ns | the same | taps 5.1 ns, depth 6.2 ns in the SDC; `sdc`, `constrained` pass |
 | clock insertion delay | at most 3.0 ns | 2.770 ns (`make clock-report`, extracted) | 2.770 ns | 2.770 ns |
@@ -63,7 +70,7 @@ releases are in `doc/release.rst`.
 | static IR drop | within 3% per rail | 0.075% worst rail | 0.075% | 0.075% |
 | outline, pin edges | about 3:2 at 54%; taps west, depth east (ECO: east half of south edge), ring north | as in 1.1, 57.0% final | as in 1.1 | depth pins on the south edge (`--eco` check) |
 | routing, antennas, DRC, LVS | clean, no waiver | 0, 0, main deck 0 markers, LVS passes | the same | the same |
-| spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,772 with ties (2.6%); logic kinds within 243 um, flops 1,048 um | 18 used, 1,391 free | 36 corridor buffers used, 1,355 free |
+| spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,861 with 361 ties (2.72%); logic kinds within 243 um, diodes 234 um, flops 1,048 um (open) | 20 used (18 by the timer change, one diode for its antennas, one by the spare stage), 1,480 free | 36 corridor buffers used, 1,444 free |
 | ECO size | at most 400 cells added, resized or moved | 1,683 added (spares, the spared base's own goal) | 0 (`frozen` with `base_layers`) | 0 (`frozen` with `base_layers`) |
 | ECO clock tree | unchanged | `frozen` passes, the 40 spare flops listed as sinks | `frozen` passes | `frozen` passes |
 | equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass (1.1 RTL) | `rtl`, `equiv` pass (patched RTL) | `rtl`, `equiv` pass (patched RTL) |
@@ -111,29 +118,34 @@ Closed:
   to release 1.1's: 2.769 and 0.538 ns, one sink more);
 - the hand-off views of both fixed revisions of release 1.2 (`make
   views-fix views-eco-fix`);
-- release 1.3 in the working build: the spare stage (`make spare`,
+- release 1.3, built and signed off by its release run (one clean-checkout
+  `make signoff`, `runs/release13.rst`): the spare stage (`make spare`,
   `eco/spare_cells.tcl`, 89 groups on a staggered lattice,
   `doc/floorplan.rst`, spare cells), the timer change in metal only
   (`make metal`, `eco/timer_metal.tcl`, 17 spare gates and a spare flop)
   and the south-pin revision in metal only (`make eco-metal`,
   `eco/south_pins_metal.tcl`), with antenna repair by jumpers and spare
   diodes only (`eco/metal_only.tcl`); SIGNOFF PASS on the spared base and
-  the release 1.3 base, and the own checks on all three (clock report,
+  both release 1.3 revisions, and the own checks on all three (clock report,
   scan shift with the tied spare flops skipped and counted, the
   subframe-order bench on both release 1.3 netlists, floorplan and ECO
   checks with their self-tests, the spare report and its self-test);
 - design review R14 to R19 (`doc/design_review.rst`).
 
 Open:
-- release 1.3 is not released: its release run (`runs/release13.rst`)
-  had not finished its release 1.3 sign-off runs when this was written,
-  and `signoff run --release` has not been run on its two revisions;
+- release 1.3 is not declared. `signoff run --release` on its two
+  revisions started after the release run and had given no verdict when
+  this was written (`runs/release13.rst`). In that run the own checks
+  after the spare report did not run, because of a Makefile bug that is
+  now fixed. They were run by hand on the run's databases and all passed.
 - the spare flops reach 1,048 um of the 250-um target. A spare flop must
   hang on an early ungated `pix_clk` leaf with a free slot, and no clock
   net of the base at all, gated or not, comes within 494.5 um of the
   repeaters in the east of the channel (`make flop-reach-bound`;
   `signoff/pending`, `runs/spare_cells.rst`);
-- the hand-off views of release 1.3 have not been built (`make views`);
+- the hand-off views of release 1.3 (`make views`) were built from the
+  working build's databases, which equal the release run's. The release
+  run itself did not build them;
 - CI takes 32 minutes at 8 threads, over the 20-minute aim (see below);
 - DRC: the sign-off configurations leave the kit's extra rules out
   (`extra_rules = false`), as the command's release bars do for a block
