@@ -517,5 +517,5 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - +0.031 (fast)
      - 0
      - 0 (main deck)
-     - 1,861 spare cells (2.72%); 0 cells changed in metal; 90.69, 90.69, 90.74 mW; own checks passed, the flop reach listed
+     - 1,861 spare cells (2.72%); 0 cells changed in metal; 90.69, 90.69, 90.74 mW; own checks passed, the flop reach listed; ``--release`` on both 1.3 revisions: SIGNOFF PASS (30)
      - :doc:`release13`

@@ -141,5 +141,8 @@ subframe-order bench, 1.3 south netlist    pass, 12 of 12 runs
 
 ``signoff run --release`` on both release 1.3 revisions was started in
 the clone at 17:59 UTC, one run per revision, side by side, each with
-its own ``--out``. They had given no verdict when this was written; their outcome is
-recorded here when they end.
+its own ``--out``. They printed::
+
+    SIGNOFF PASS paua_tdn_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS paua_tdn_eco_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+
