@@ -19,12 +19,12 @@ base, release 1.3           ``signoff/paua_tdn_metal.toml``      spared base, me
 south-pin, release 1.3      ``signoff/paua_tdn_eco_metal.toml``  1.3 base, metal        1.2
 ==========================  ===================================  =====================  ========
 
-**Release 1.3 is not declared yet.** Its release run was one ``make
+**Release 1.3 is released.** Its release run was one ``make
 signoff`` from a clean clone of commit 899d138, in an empty build folder
 at 8 threads, and it finished (``runs/release13.rst``). It built the
 release 1.1 base, the spared base and both revisions, and gave SIGNOFF
 PASS on all three with ``signoff run --record``. ``signoff run
---release`` on the two release 1.3 revisions is what remains. The figures
+--release`` then gave SIGNOFF PASS (30) on both release 1.3 revisions. The figures
 below come from the release run. Its databases equal those of the working
 build, line for line in DEF and record for record in GDS (time stamps
 aside).
@@ -76,7 +76,7 @@ Verdicts and figures
 run                            spared base          1.3 base             1.3 south-pin
 =============================  ===================  ===================  ===================
 ``signoff run --record``       SIGNOFF PASS (29)    SIGNOFF PASS (29)    SIGNOFF PASS (29)
-``signoff run --release``      -                    no verdict yet       no verdict yet
+``signoff run --release``      -                    SIGNOFF PASS (30)    SIGNOFF PASS (30)
 ``make clock-report``          pass                 pass                 pass
 scan shift                     pass (40 spare       pass (order bench)   pass (order bench)
                                flops skipped)
@@ -125,8 +125,6 @@ revisions, since ``frozen`` proves their base layers equal.
 Open items
 ~~~~~~~~~~
 
-* Release 1.3 is not declared until ``signoff run --release`` passes on
-  both revisions.
 * The spare flops reach 1,048 um, not 250 um. A spare flop must hang on
   an early ungated ``pix_clk`` leaf with a free slot, and no clock net of
   the base, gated or not, comes within 494.5 um of the repeaters in the

@@ -146,3 +146,5 @@ its own ``--out``. They printed::
     SIGNOFF PASS paua_tdn_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
     SIGNOFF PASS paua_tdn_eco_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
 
+The two runs ended at about 19:10 UTC. ``lock`` was not applicable for
+the same reason as above.

@@ -19,9 +19,9 @@ at the east end of the south bank row. The spare cells that the timer
 change uses are yellow (`doc/images/spare_cells_used.png` shows them close
 up).*
 
-**Status: release 1.2 signed off, both revisions. Release 1.3 is built
-and signed off by its release run, but not yet declared:**
-`signoff run --release` on its two revisions is still to give its verdict.
+**Status: release 1.3 released.** Its release run gave SIGNOFF PASS on
+the spared base and both release 1.3 revisions, and `signoff run
+--release` gave SIGNOFF PASS (30) on both release 1.3 revisions.
 Release 1.3 is the tapeout database. It has the base layers of release
 1.1 with 89 spare groups and the 36 corridor buffers added (the spared
 base). On them, the timer change of release 1.2 and the south-pin
@@ -133,9 +133,7 @@ Closed:
 - design review R14 to R19 (`doc/design_review.rst`).
 
 Open:
-- release 1.3 is not declared. `signoff run --release` on its two
-  revisions started after the release run and had given no verdict when
-  this was written (`runs/release13.rst`). In that run the own checks
+- release 1.3's release run (`runs/release13.rst`): the own checks
   after the spare report did not run, because of a Makefile bug that is
   now fixed. They were run by hand on the run's databases and all passed.
 - the spare flops reach 1,048 um of the 250-um target. A spare flop must
