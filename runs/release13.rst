@@ -80,8 +80,8 @@ and they are copied into this repository's.
     SIGNOFF PASS paua_tdn_eco_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
     SIGNOFF PASS paua_tdn_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-Each of the three runs reads ``lock`` as not applicable: "there is no
-../shared/lock, so nothing was compared". The command looks for the
+Each of the three runs reads ``lock`` as not applicable, since the
+command found no reference lock to compare with. The command looks for the
 reference lock beside the checkout, and the clone has none there. In the
 working checkout, which has the same lock files,
 ``signoff run signoff/paua_tdn_spare.toml --only lock`` passes.
