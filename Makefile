@@ -517,3 +517,17 @@ view-files:
 	    openroad -exit -no_splash flow/views.tcl > $(VIEW_OUT)/$$view.log 2>&1 || { tail -5 $(VIEW_OUT)/$$view.log; exit 1; }; \
 	done
 
+
+# release 2.0, the 100 MHz grade (flow/config_100.mk, constraints/paua_tdn_100.sdc)
+FLOW100 = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_100.mk NUM_CORES=$(THREADS)
+
+# the trial at speed: the function of release 1.2 (the patched RTL, before any change for the
+# grade) through synthesis and placement at 10.0 ns, with scan flops, clock gates and 5% OCV
+TRIAL_WORK = $(CURDIR)/build/trial100
+TRIAL_RESULTS = $(TRIAL_WORK)/results/ihp-sg13g2/paua_tdn/base
+
+.PHONY: trial-100
+trial-100: $(FIX_RTL)
+	$(FLOW100) WORK_HOME=$(TRIAL_WORK) VERILOG_FILES="$(FIX_SOURCES)" synth
+	$(FLOW100) WORK_HOME=$(TRIAL_WORK) VERILOG_FILES="$(FIX_SOURCES)" floorplan
+	$(FLOW100) WORK_HOME=$(TRIAL_WORK) VERILOG_FILES="$(FIX_SOURCES)" place
