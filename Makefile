@@ -407,6 +407,11 @@ eco-checks: $(ECO_RESULTS)/6_final.gds
 	./tests/check_floorplan.py --eco $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
 	./tests/check_floorplan.py --self-test --eco $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
 
+# the case sets of both grades, regenerated under build/cases and compared with tests/cases (not in CI)
+.PHONY: cases-check
+cases-check:
+	python3 tests/check_cases.py --jobs 4
+
 # checks that CI runs on every landing
 test-model:
 	python3 -m pytest -q tests/test_model.py
