@@ -536,3 +536,84 @@ trial-100: $(FIX_RTL)
 	$(FLOW100) WORK_HOME=$(TRIAL_WORK) VERILOG_FILES="$(FIX_SOURCES)" synth
 	$(FLOW100) WORK_HOME=$(TRIAL_WORK) VERILOG_FILES="$(FIX_SOURCES)" floorplan
 	$(FLOW100) WORK_HOME=$(TRIAL_WORK) VERILOG_FILES="$(FIX_SOURCES)" place
+
+# the 2.0 base: the flow of release 1.1 at 10.0 ns on the 2.0 RTL (design_100.json), with setup
+# repair at placement and the spare groups put in before the clock tree
+WORK100 = $(CURDIR)/build/flow100
+RESULTS100 = $(WORK100)/results/ihp-sg13g2/paua_tdn/base
+SOURCES100 = $(shell python3 -c "import json; print(' '.join(json.load(open('design_100.json'))['files']))")
+RTL100 = $(filter-out build/%,$(SOURCES100))
+ORFS100 = $(FLOW100) WORK_HOME=$(WORK100) VERILOG_FILES="$(abspath $(SOURCES100))"
+CONSTRAINTS100 = constraints/paua_tdn_100.sdc
+PLACE_SCRIPTS100 = $(PLACE_SCRIPTS) flow/config_100.mk flow/place_repair_100.tcl
+
+$(STAMPS)/synth100.sha: $(RTL100) $(FIX_RTL) $(CONSTRAINTS100) flow/config.mk flow/config_100.mk $(TOOLS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/floorplan100.sha: $(CONSTRAINTS100) $(PLACE_SCRIPTS100) FORCE
+	$(content_stamp)
+
+.PHONY: synth-100 place-100 cts-100 grt-100 route-100 gds-100
+synth-100: $(RESULTS100)/1_synth.odb
+
+$(RESULTS100)/1_synth.odb: $(STAMPS)/synth100.sha
+	$(ORFS100) clean_synth
+	$(ORFS100) synth
+
+$(RESULTS100)/2_floorplan.odb: $(RESULTS100)/1_synth.odb $(STAMPS)/floorplan100.sha
+	$(ORFS100) clean_floorplan
+	$(ORFS100) floorplan
+
+place-100: $(RESULTS100)/3_place.odb
+
+$(RESULTS100)/3_place.odb: $(RESULTS100)/2_floorplan.odb
+	$(ORFS100) clean_place
+	$(ORFS100) place
+
+cts-100: $(RESULTS100)/4_cts.odb
+
+$(RESULTS100)/4_cts.odb: $(RESULTS100)/3_place.odb $(STAMPS)/clock.sha
+	$(ORFS100) clean_cts
+	$(ORFS100) cts
+
+grt-100: $(RESULTS100)/5_1_grt.odb
+
+$(RESULTS100)/5_1_grt.odb: $(RESULTS100)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS100) clean_route
+	$(ORFS100) grt
+
+route-100: $(RESULTS100)/5_3_fillcell.odb
+
+$(RESULTS100)/5_3_fillcell.odb: $(RESULTS100)/5_1_grt.odb
+	$(ORFS100) route
+
+$(RESULTS100)/5_4_clock_trim.odb: $(RESULTS100)/5_3_fillcell.odb $(STAMPS)/trim.sha
+	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract
+	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim
+	TRIM_INPUT=5_4_clock_trim $(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/clock_trim.tcl RUN_LOG_NAME_STEM=5_4_clock_trim_2
+
+$(RESULTS100)/5_5_route_repair.odb: $(RESULTS100)/5_4_clock_trim.odb $(STAMPS)/repair.sha
+	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_repair
+	cp $@ $(RESULTS100)/5_route.odb
+	touch $@
+
+gds-100: $(RESULTS100)/6_final.gds
+
+$(RESULTS100)/6_final.gds: $(RESULTS100)/5_5_route_repair.odb
+	$(ORFS100) clean_finish
+	$(ORFS100) finish
+
+# timing of the newest 2.0 database grouped by unit and cause (flow/timing_groups.py)
+.PHONY: timing-groups-100
+TIMING100_ODB ?= $(lastword $(sort $(wildcard $(RESULTS100)/3_place.odb $(RESULTS100)/4_cts.odb $(RESULTS100)/5_1_grt.odb)))
+
+timing-groups-100:
+	mkdir -p build/reports
+	TIMING_ODB=$(TIMING100_ODB) TIMING_SDC=$(CONSTRAINTS100) PATHS_OUT=build/reports/paths_100.tsv FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads $(THREADS) flow/timing_paths.tcl
+	python3 flow/timing_groups.py build/reports/paths_100.tsv
+
+# feed points of the 2.0 grid, which is the base's
+.PHONY: power-sources-100
+power-sources-100: $(RESULTS100)/3_place.odb
+	openroad -python -exit -no_splash flow/power_sources.py $< signoff/paua_tdn_100.power.toml

@@ -5,3 +5,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SDC_FILE = $(PROJECT_DIR)/constraints/paua_tdn_100.sdc
 export PAUA_TDN_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 10000
+
+# placement: setup repair ahead of legalization
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair_100.tcl
