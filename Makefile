@@ -438,9 +438,15 @@ function: test-model xcheck bench order-bench
 
 layout: check-floorplan scan-shift early
 
+# release 2.0's function and its flow through placement, and the locked bench on the function of
+# release 1.3; the 1.x flow is left out because the 2.0 flow runs its scripts unchanged
 ci:
-	$(MAKE) --no-print-directory -j 2 function place
-	$(MAKE) --no-print-directory layout SCAN_ODB=$(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory -j 2 function-100 bench-1.3 place-100
+	$(MAKE) --no-print-directory layout-100
+
+.PHONY: bench-1.3
+bench-1.3: $(FIX_RTL)
+	signoff run signoff/paua_tdn_fix.toml --only lock,design,bench -j 2 --out build/signoff/function_13
 
 # timing triage of the newest database, in both sign-off modes
 timing:
@@ -617,3 +623,29 @@ timing-groups-100:
 .PHONY: power-sources-100
 power-sources-100: $(RESULTS100)/3_place.odb
 	openroad -python -exit -no_splash flow/power_sources.py $< signoff/paua_tdn_100.power.toml
+
+# release 2.0 function: both benches with coverage and mutants on the 2.0 RTL, the subframe-order
+# bench on it, the four-state check, and the history read assertion seen firing on a mutant
+.PHONY: bench-100 order-bench-100 xcheck-100 function-100 layout-100 check-floorplan-100 early-100
+bench-100: $(FIX_RTL)
+	signoff run signoff/paua_tdn_100.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_100
+
+order-bench-100: $(FIX_RTL)
+	RTL_FILES="$(SOURCES100)" ORDER_BENCH_BUILD=$(CURDIR)/build/order_bench_100 tests/order_bench.sh
+
+xcheck-100: $(FIX_RTL)
+	XCHECK_DESIGN=design_100.json bash tests/xcheck.sh
+
+function-100: test-model cases-check bench-100 order-bench-100 xcheck-100 history-assertion
+
+PLACED100 ?= $(RESULTS100)/3_place.odb
+
+check-floorplan-100: $(PLACED100)
+	./tests/check_floorplan.py $<
+	./tests/check_floorplan.py --self-test $<
+
+early-100: $(PLACED100)
+	signoff run signoff/paua_tdn_100.toml --early $< -j $(THREADS) --out build/signoff/early_100
+
+layout-100: check-floorplan-100 early-100
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(PLACED100)

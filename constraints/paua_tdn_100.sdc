@@ -77,6 +77,19 @@ if {$mode eq "shift"} {
   set_input_delay {*}$pixel_clock 0.0 [get_ports {scan_en test_mode}]
 }
 
+# history banks
+# a bank's output takes up to 9.6 ns at the slow corner, so its capture register loads on the second
+# edge after the read; the output holds until the bank's next read, which never comes in the clock
+# after its own read. The assertions in history_bank check both rules in every simulation outside
+# reset and test mode, so each bank has a two-cycle setup and one-cycle hold path to its own capture
+for {set bank 0} {$bank < 10} {incr bank} {
+  set bank_path [format {u_temporal.gen_bank[%d].u_bank} $bank]
+  set macro_data [get_pins $bank_path.u_sram.u_macro/A_DOUT*]
+  set capture_data [get_pins $bank_path.captured_data*/D]
+  set_multicycle_path -setup 2 -through $macro_data -to $capture_data
+  set_multicycle_path -hold 1 -through $macro_data -to $capture_data
+}
+
 # asynchronous resets
 # the resets are asynchronous and released through two-stage synchronizers, so they are bounded by one pixel period and have no removal check
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {pix_rst_n ring_rst_n}]

@@ -373,3 +373,94 @@ below.
        since ``base_layers`` proves the base layers equal. The release run
        records its wall time and peak memory.
      - ``runs/drc_deck.rst``; the release run's record
+
+Release 2.0 review
+------------------
+
+The plan of the 100 MHz grade was reviewed in one pass by reading, against
+the requirements, the released specification, the RTL of the temporal stage
+and the history banks, both testbenches and the case generator, the scan
+and spare scripts, the run records, and the kit's SRAM models, Liberty and
+datasheets. No flow or simulation was run for it. The slack of the column
+lane at 10 ns was not found in the records and was left to the trial at
+speed (``runs/trial_100.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - The released cases carry 3.5 pixel clocks per 40-ns ring cycle, and
+       sign-off runs every bench at the configuration's first period. At
+       10 ns (4.0 clocks a ring cycle) the ``registers`` case's last eps
+       write ends about 11 clocks before its frame mark instead of about
+       407, about the length of the shadow transfer, so the frame could run
+       on the old eps. The subframe-order bench fixes its period at
+       11.428 ns.
+     - high
+     - A 2.0 case set (``tests/cases/NAME_100``) made by the case
+       generator with the pixel period as its only new input. The
+       87.5-MHz set regenerates unchanged. The subframe-order bench keeps
+       the 87.5-MHz ratio, which is legal because the ring is asynchronous,
+       and the limit is listed.
+     - ``bench``, ``gatesim`` and ``mutants`` of both 2.0 configurations;
+       ``make cases-check``; the ``registers`` margins in
+       ``doc/verification.rst``
+   * - R21
+     - Power, not latency, bounds added stages. The 1.3 base scaled to
+       100 MHz draws about 103.7 mW against 108.5 mW, and a flop with its
+       share of clock leaf costs about 5.4 uW, so a stage across the pixel
+       lane (100 to 170 flops) costs 0.5 to 0.9 mW. The synthesized 1.x
+       netlist holds 90,371 cells against the command's 96,000.
+     - medium
+     - The trial reports workload power at 10 ns before stages are chosen.
+       Stages split only failing logic, and retiming and restructuring
+       come first. Synthesis stays area-oriented and timing is repaired at
+       placement.
+     - ``power`` and ``size`` of both 2.0 configurations;
+       ``runs/trial_100.rst``
+   * - R22
+     - Fixed even read and odd write slots do not exist. The RTL
+       alternates read and write every clock, and a timer line cut by the
+       next line (a subframe cut after 10 lines by the next mark at M,
+       whose line 1 starts at M+101) reads bank 0 at M+100 and M+101, so a
+       two-cycle capture takes the wrong word and an assertion fires on
+       legal input.
+     - medium
+     - No bank is read in the clock after its own read, on every input: a
+       flagged word whose read would follow a read of the same bank is not
+       read. ``capture_enable``, ``read_select`` and ``read_delay`` each
+       gain a stage, and HISTORY_LEAD stays at 6. The assertion is off in
+       reset and with ``test_enable``.
+     - The assertion in every bench run, seen firing on a mutated RTL
+       (``make history-assertion``); the subframe-order bench's cut runs;
+       the multicycle in ``constraints/paua_tdn_100.sdc``
+   * - R23
+     - Spare flops present when ``flow/scan_stitch.tcl`` runs are chained,
+       since it takes every ``sg13g2_sdf*`` on ``pix_clk``. With RESET_B
+       tied low a chained spare holds Q at 0, and every bit behind it
+       shifts out as 0.
+     - medium
+     - Spare groups and corridor buffers go in after scan stitching and
+       before the clock tree, inputs and RESET_B tied, off the chains under
+       the 1.3 skip rule.
+     - ``make scan-shift`` through all nine chains of the 2.0 base; the
+       scan scripts' self-tests; ``constrained`` and the clock report with
+       the spare sinks
+   * - R24
+     - Neither the Liberty (a 0.4-ns minimum pulse width on A_CLK) nor the
+       datasheet gives a minimum cycle time for the macros, and the history
+       banks are accessed every clock with 9.0 to 9.15 ns of clock-to-output
+       at the slow corner (about 9.6 ns derated), so no check would see a
+       cycle-time limit at 10 ns. The datasheet states a one-cycle data
+       access.
+     - low
+     - Every macro's derated access ends within the 10-ns cycle, the
+       datasheet's own condition. The missing figure is stated in the
+       integration notes.
+     - The 2.0 timing report of the macro paths; :doc:`integration`

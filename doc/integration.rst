@@ -139,6 +139,24 @@ the block's.
 TopMetal2 is not used inside the block and belongs to the top level.
 Signals use Metal1 to Metal5 only.
 
+100 MHz grade
+-------------
+
+Release 2.0 is a speed grade of the same block at 100 MHz (``pix_clk``
+10.0 ns), with the same outline, pins, port budgets in nanoseconds, power
+grid and views. ``ring_clk`` and scan shift stay at 25 MHz.
+
+The kit gives no minimum cycle time for its SRAM macros. The Liberty has
+only a minimum pulse width of 0.4 ns on the clock pins, and the datasheets
+state a one-cycle data access. At 10 ns every macro's access still ends
+within its cycle with 5% late derate at the slow corner: about 9.6 ns for
+the 2048x64 history banks (9.0 to 9.15 ns of clock-to-output), 7.4 to
+7.7 ns for the 1024x32 row macros and 5.3 ns for the 256x32 column
+macros. The history banks' output is captured on the second clock edge
+after the read, under a two-cycle multicycle that the RTL's own assertion
+proves (:doc:`spec`, 100 MHz grade). The block's timing views are written
+from its own constraints, so the exception stays inside the block.
+
 Density fill
 ------------
 

@@ -599,6 +599,57 @@ leaves. The budget is what the block draws with trees sized to their
 loads, with the RTL, the outline and the macro places of release 1.0
 unchanged. Both revisions are held to it.
 
+100 MHz grade
+-------------
+
+Release 2.0 runs ``pix_clk`` at 10.0 ns with the function of release 1.2.
+Every other figure above holds: the uncertainties, the insertion and skew
+limits, the port budgets in nanoseconds, ``ring_clk`` and scan shift at
+40 ns, and the outline, pins, layers and power grid. Every crossing is
+bounded by one pixel period, now 10.0 ns.
+
+The history banks' clock-to-output (9.0 to 9.15 ns at the slow corner,
+about 9.6 ns with 5% late derate) leaves no room for a capture on the next
+edge, so each bank's capture register takes ``A_DOUT`` on the second edge
+after the read. The macro's output changes only on a read, and no bank is
+read in the clock after its own read, so the word is still valid then. A
+word whose read would follow a read of the same bank on the previous clock
+is always flagged (a timer line cut by the next line), and its read is not
+issued. The capture enable, the read select and the read-word delay each
+have one more stage than at 87.5 MHz, and the read is still requested 6
+clocks ahead of the blend, because the read word is first used two clocks
+after it is loaded. The constraint is a two-cycle setup and one-cycle hold
+multicycle from each bank's ``A_DOUT`` to its own capture register, and an
+assertion in each bank checks both the read spacing and the capture edge
+in every simulation, outside reset and with ``test_enable`` low.
+
+Latency budget of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial at speed (``runs/trial_100.rst``) placed the release 1.2
+function at 10 ns and repaired it at placement. Only the history capture
+then failed, so no register stage was added to the path from the taps to
+depth, and the latency budget above holds unchanged at 10 ns: ``P = 29``
+clocks, a margin of 10 clocks at 3x3.
+
+Power budget of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is held to the energy per pixel of the 87.5-MHz budget. At one
+pixel a clock, 95 mW at 87.5 MHz is 1.086 nJ a pixel, and 20 mW of clock
+network is 0.229 nJ. At 100 MHz these give the budget below, measured the
+same way (typical corner, extracted parasitics, the sustained workload run
+at 10 ns):
+
+================  ==========  ====================
+figure            budget      energy per pixel
+================  ==========  ====================
+total power       108.5 mW    1.086 nJ
+clock network     22.8 mW     0.229 nJ
+================  ==========  ====================
+
+Both figures are rounded down from 108.57 and 22.86 mW.
+
 Verification
 ------------
 

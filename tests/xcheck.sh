@@ -48,6 +48,21 @@ if [ "${XCHECK_FIX:-0}" = 1 ]; then
   build=build/tb/xcheck_fix
   mkdir -p "$build"
 fi
+# XCHECK_DESIGN names a design file whose list replaces rtl/'s (design_100.json for release 2.0)
+if [ -n "${XCHECK_DESIGN:-}" ]; then
+  sources=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("paua_tdn_pkg.sv")))' "$XCHECK_DESIGN") || {
+    echo "XCHECK FAIL: no file list in $XCHECK_DESIGN"
+    exit 1
+  }
+  for file in $sources; do
+    if [ ! -f "$file" ]; then
+      echo "XCHECK FAIL: missing $file"
+      exit 1
+    fi
+  done
+  build=build/tb/xcheck_$(basename "$XCHECK_DESIGN" .json)
+  mkdir -p "$build"
+fi
 cat > "$build/elaborate.ys" <<SCRIPT
 read_slang rtl/paua_tdn_pkg.sv $sources $stubs --top paua_tdn
 hierarchy -top paua_tdn
