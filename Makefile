@@ -649,3 +649,7 @@ early-100: $(PLACED100)
 
 layout-100: check-floorplan-100 early-100
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(PLACED100)
+
+.PHONY: history-assertion
+history-assertion: $(FIX_RTL)
+	tests/history_assertion.sh

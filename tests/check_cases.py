@@ -16,8 +16,8 @@ from gen_cases import CASES, PIX_PERIOD_NS, grade_suffix  # noqa: E402
 # the 87.5 MHz set and the 100 MHz set
 PERIODS = (PIX_PERIOD_NS, 10.0)
 
-# folders under tests/cases that another generator writes
-OTHER_FOLDERS = {"order": "tests/gen_order_cases.py"}
+# folders under tests/cases that another generator writes, or that hold hand-written inputs
+OTHER_FOLDERS = {"order": "tests/gen_order_cases.py", "mutants": "tests/history_assertion.sh, written by hand"}
 
 
 def generate(period, name, out):
