@@ -551,7 +551,8 @@ SOURCES100 = $(shell python3 -c "import json; print(' '.join(json.load(open('des
 RTL100 = $(filter-out build/%,$(SOURCES100))
 ORFS100 = $(FLOW100) WORK_HOME=$(WORK100) VERILOG_FILES="$(abspath $(SOURCES100))"
 CONSTRAINTS100 = constraints/paua_tdn_100.sdc
-PLACE_SCRIPTS100 = $(PLACE_SCRIPTS) flow/config_100.mk flow/place_repair_100.tcl
+PLACE_SCRIPTS100 = $(PLACE_SCRIPTS) flow/config_100.mk flow/place_repair_100.tcl flow/spare_cells_100.tcl \
+  flow/spare_plan_100.py
 
 $(STAMPS)/synth100.sha: $(RTL100) $(FIX_RTL) $(CONSTRAINTS100) flow/config.mk flow/config_100.mk $(TOOLS) FORCE
 	$(content_stamp)

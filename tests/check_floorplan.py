@@ -15,6 +15,7 @@ BANK_GAP = 60.0
 BANK_LANE = 80.0
 PAIR_LANE = 180.0
 CORRIDOR = 130.0
+CORRIDOR_SPARES = "spare_depth_"
 KEEP_OUT = 10.0
 ROW_HEIGHT = 3.78
 MANUFACTURING_GRID = 5
@@ -171,7 +172,9 @@ def check_cells(design, layout, failures):
         if any(overlaps(box, keep_out) for keep_out in keep_outs):
             failures.append(f"keep-outs: {inst.getName()} at ({box[0]:.2f}, {box[1]:.2f}) is within "
                             f"{KEEP_OUT:.0f} um of a macro")
-        if any(overlaps(box, area_box) for area_box in free):
+        # from release 2.0 the corridor holds the depth pins' spare buffers and their ties from placement on
+        kept_free = free[1:] if inst.getName().startswith(CORRIDOR_SPARES) else free
+        if any(overlaps(box, area_box) for area_box in kept_free):
             failures.append(f"keep-outs: {inst.getName()} at ({box[0]:.2f}, {box[1]:.2f}) is in the corridor "
                             "or a gap between banks")
     utilization = (cell_area + macro_area) / ((x1 - x0) * (y1 - y0))
