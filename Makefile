@@ -286,13 +286,21 @@ order-bench-netlist:
 power-sources: $(RESULTS)/3_place.odb
 	openroad -python -exit -no_splash flow/power_sources.py $< signoff/paua_tdn.power.toml
 
-# complete sign-off of release 1.3, outside CI: the flow of release 1.1 and the spare stage, the
-# spared base's sign-off beside the metal-only stages, the sign-off of both release 1.3 revisions,
-# two runs at a time, and the project's own checks on all three; signoff-1.2 and signoff-1.1 do
-# the same for the earlier releases
-.PHONY: signoff-run signoff-1.1 signoff-1.2 fix-signoff-run eco-fix-signoff-run fix-checks
+# complete sign-off of release 2.0, outside CI: the 2.0 base to GDS, its sign-off beside the
+# metal-only south-pin stage, then the south-pin revision's sign-off beside the project's own
+# checks, with runs two at a time; signoff-1.3, signoff-1.2 and signoff-1.1 do the same for the
+# earlier releases
+.PHONY: signoff-run signoff-1.1 signoff-1.2 signoff-1.3 fix-signoff-run eco-fix-signoff-run fix-checks
 .PHONY: metal-stages spare-signoff-run metal-signoff-run eco-metal-signoff-run metal-checks spare-report
 signoff:
+	$(MAKE) --no-print-directory $(RESULTS100)/6_final.gds
+	$(MAKE) --no-print-directory -k -j 2 signoff-100-run eco-100 THREADS=$(HALF_THREADS)
+	$(MAKE) --no-print-directory -k -j 2 eco-signoff-100-run checks-100 THREADS=$(HALF_THREADS)
+
+# release 1.3: the flow of release 1.1 and the spare stage, the spared base's sign-off beside the
+# metal-only stages, the sign-off of both release 1.3 revisions, two runs at a time, and the
+# project's own checks on all three
+signoff-1.3:
 	$(MAKE) --no-print-directory $(SPARE_RESULTS)/6_final.gds $(FIX_SYNTH)
 	$(MAKE) --no-print-directory -k -j 2 spare-signoff-run metal-stages THREADS=$(HALF_THREADS)
 	$(MAKE) --no-print-directory -k -j 2 metal-signoff-run eco-metal-signoff-run THREADS=$(HALF_THREADS)
@@ -466,7 +474,8 @@ CLOCK_TEXT ?= build/clock/report.txt
 
 clock-report:
 	mkdir -p build/clock
-	CLOCK_ODB=$(CLOCK_ODB) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(THREADS) flow/clock_report.tcl \
+	CLOCK_ODB=$(CLOCK_ODB) $(if $(CLOCK_SDC),CLOCK_SDC=$(CLOCK_SDC)) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash \
+	  -threads $(THREADS) flow/clock_report.tcl \
 	  > $(CLOCK_TEXT); status=$$?; cat $(CLOCK_TEXT); exit $$status
 
 # cell area, clock buffers, delay stages, hold cells by cause and repeaters of the newest database,
@@ -654,3 +663,66 @@ layout-100: check-floorplan-100 early-100
 .PHONY: history-assertion
 history-assertion: $(FIX_RTL)
 	tests/history_assertion.sh
+
+# the 2.0 south-pin revision, made on the routed 2.0 base in metal only by the method of release 1.3
+ECO_RESULTS100 = $(WORK100)/results/ihp-sg13g2/paua_tdn/ecometal
+ECO_SDC100 = $(CURDIR)/constraints/paua_tdn_100_eco.sdc
+
+.PHONY: eco-100
+eco-100: $(ECO_RESULTS100)/6_final.gds
+
+$(ECO_RESULTS100)/6_1_fill.odb: $(RESULTS100)/6_final.gds eco/south_pins_metal.tcl $(METAL_SCRIPTS) $(ECO_SDC100) $(CONSTRAINTS100)
+	rm -rf $(ECO_RESULTS100)
+	ECO_BASE=$(RESULTS100)/6_final.odb ECO_SDC=$(ECO_SDC100) \
+	  $(ORFS100) FLOW_VARIANT=ecometal SDC_FILE=$(ECO_SDC100) run RUN_SCRIPT=$(CURDIR)/eco/south_pins_metal.tcl \
+	  RUN_LOG_NAME_STEM=6_0_south_pins_metal
+
+$(ECO_RESULTS100)/6_final.gds: $(ECO_RESULTS100)/6_1_fill.odb
+	$(ORFS100) FLOW_VARIANT=ecometal SDC_FILE=$(ECO_SDC100) do-6_report do-gds
+	cp $(ECO_RESULTS100)/6_1_fill.sdc $(ECO_RESULTS100)/6_final.sdc
+
+# the project's own checks on both 2.0 revisions; each is a target of its own, so that under -k one
+# that fails does not stop the others
+CHECKS100 = spare-report-100 clock-100 clock-eco-100 scan-100 order-100 order-eco-100 xcheck-100 \
+  floorplan-100 floorplan-eco-100 history-assertion
+.PHONY: checks-100 $(CHECKS100)
+
+checks-100: $(ECO_RESULTS100)/6_final.gds
+	$(MAKE) --no-print-directory -k $(CHECKS100)
+
+spare-report-100:
+	openroad -python -exit -no_splash tests/spare_report.py $(RESULTS100)/6_final.odb
+	openroad -python -exit -no_splash tests/spare_report.py --self-test $(RESULTS100)/6_final.odb
+
+clock-100:
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS100)/6_final.odb CLOCK_TEXT=build/clock/report_100.txt \
+	  CLOCK_SDC=$(CURDIR)/$(CONSTRAINTS100)
+
+clock-eco-100:
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO_RESULTS100)/6_final.odb CLOCK_TEXT=build/clock/report_eco_100.txt \
+	  CLOCK_SDC=$(ECO_SDC100)
+
+# the scan shift and the order bench share build/scan/shift, so they run one after the other
+scan-100:
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(RESULTS100)/6_final.odb
+
+order-100: scan-100
+	$(MAKE) --no-print-directory order-bench-netlist ORDER_ODB=$(RESULTS100)/6_final.odb
+
+order-eco-100: order-100
+	$(MAKE) --no-print-directory order-bench-netlist ORDER_ODB=$(ECO_RESULTS100)/6_final.odb
+
+floorplan-100:
+	./tests/check_floorplan.py $(RESULTS100)/6_final.odb
+	./tests/check_floorplan.py --self-test $(RESULTS100)/6_final.odb
+
+floorplan-eco-100:
+	./tests/check_floorplan.py --eco $(RESULTS100)/6_final.odb $(ECO_RESULTS100)/6_final.odb
+	./tests/check_floorplan.py --self-test --eco $(RESULTS100)/6_final.odb $(ECO_RESULTS100)/6_final.odb
+
+.PHONY: signoff-100-run eco-signoff-100-run
+signoff-100-run: $(RESULTS100)/6_final.gds
+	signoff run signoff/paua_tdn_100.toml -j $(THREADS) --record
+
+eco-signoff-100-run: $(ECO_RESULTS100)/6_final.gds
+	signoff run signoff/paua_tdn_100_eco.toml -j $(THREADS) --record

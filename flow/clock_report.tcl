@@ -41,6 +41,9 @@ proc location {pin} {
 # inputs
 set root [file normalize [file join [file dirname [info script]] ..]]
 set sdc $root/constraints/paua_tdn.sdc
+if {[info exists ::env(CLOCK_SDC)]} {
+  set sdc $::env(CLOCK_SDC)
+}
 set odb ""
 if {[info exists ::env(CLOCK_ODB)]} {
   set odb $::env(CLOCK_ODB)

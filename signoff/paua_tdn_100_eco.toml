@@ -1,0 +1,139 @@
+include = ["signoff/paua_tdn_100_eco.limits.toml", "signoff/paua_tdn_100.power.toml"]
+design = "design_100.json"
+# the kit's deck runs flat over the SRAM arrays, so every time-out is doubled
+patience = 2
+
+[vars]
+base = "build/flow100/results/ihp-sg13g2/paua_tdn/base"
+results = "build/flow100/results/ihp-sg13g2/paua_tdn/ecometal"
+layout = "6_final"
+
+[files]
+synth = "$base/1_2_yosys.v"
+odb = "$results/$layout.odb"
+gds = "$results/6_final.gds"
+
+# the package revision of release 2.0, made by eco/south_pins_metal.tcl on the routed 2.0 base in
+# metal only
+[frozen]
+start = "$base/6_final.odb"
+keep = ["base_layers", "clock_tree", "outline"]
+reason = "the south-pin revision moves the depth pins and connects the corridor buffers of the 2.0 base, so every cell, fill included, keeps its master and place"
+
+# power held at the specification's energy per pixel at 100 MHz (doc/spec.rst, power budget of
+# the 100 MHz grade), on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 108.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 22.8
+
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_resized + cells_moved"
+max = 0
+
+# the kit's extra rules run apart from the sign-off, as at a release of a block over 10,000 cells
+[decks]
+extra_rules = false
+
+[[mode]]
+name = "func"
+sdc = ["constraints/paua_tdn_100_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/paua_tdn_100_eco.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through the two-stage reset synchronizers u_pix_reset and u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the ports drive the resets directly while scan shifts"
+
+# configuration, ring_clk to pix_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_sender.request"]
+reason = "four-phase request of the configuration handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_sender.hold"]
+reason = "configuration held stable from the request until the acknowledge returns; sampled under the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_config.u_config_receiver.acknowledge"]
+reason = "acknowledge of the configuration handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_config.needs_config"]
+reason = "level flag, set by a pixel-domain reset until the next configuration arrives"
+
+# status, pix_clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_config.u_status_sender.request"]
+reason = "four-phase request of the status handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_config.u_status_sender.hold"]
+reason = "status held stable from the request until the acknowledge returns; sampled under the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_status_receiver.acknowledge"]
+reason = "acknowledge of the status handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.needs_status"]
+reason = "level flag, set by a ring-domain reset until the next status arrives"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops in the floorplan and are stitched into chains after global placement"
+
+# the bench of the timer change, beside the locked one
+[[extra_bench]]
+top = "subframe_order_tb"
+files = ["tb/subframe_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=slot_reuse",
+  "+test=timer_minus_1",
+  "+test=timer_minus_1_short",
+  "+test=timer_at",
+  "+test=timer_plus_1",
+  "+test=timer_plus_1_long",
+  "+test=timer_plus_223",
+  "+test=timer_plus_224",
+  "+test=vblank_edge",
+  "+test=cut_pending",
+  "+test=cut_running",
+  "+test=frame_mark",
+]
