@@ -214,6 +214,82 @@ and its self-test rejects five bad copies of the spared base: a kind
 removed, the lattice thinned below 1%, the east end cleared of a kind, a
 corridor buffer removed and a base cell moved.
 
+Release 2.0
+-----------
+
+The model, the locked testbench and the subframe-order bench are those of
+release 1.2 and run unchanged on the 2.0 RTL (``design_100.json``). The
+locked cases carry 3.5 pixel clocks per 40-ns ring cycle, and the
+sign-off command runs a bench at the first clock's period, so the 2.0
+configurations run their own case set (``tests/cases/NAME_100``), made by
+``tests/gen_cases.py --period-ns 10`` with the ring ratio as the only new
+input. ``make cases-check`` regenerates both sets into ``build/cases`` and
+compares all 180 files by sha256 with the committed ones, and fails on a
+changed, missing or extra file. The subframe-order bench fixes its period
+at 11.428 ns and so keeps the 87.5-MHz ratio on the 2.0 RTL. That ratio is
+legal, because the ring clock is asynchronous, but the bench does not run
+the 2.0 RTL at 10 ns.
+
+The ``registers`` case writes eps last and then waits for the shadow
+transfer before its frame mark. Its margin from the ring edge that takes
+the write's last byte to the frame mark, replayed from the case files at
+the bench's clock phases:
+
+=================  ==========  ===============
+case set           period      margin (clocks)
+=================  ==========  ===============
+87.5 MHz           11.428 ns   406.8
+87.5 MHz           10.0 ns     11.2
+100 MHz            10.0 ns     405.2
+=================  ==========  ===============
+
+At 10 ns a transfer takes about 10 clocks, so the 87.5-MHz files leave
+one or two clocks of slack, and the 100 MHz set restores the margin.
+
+Each history bank of the 2.0 RTL holds two assertions, off in reset and
+with ``test_enable`` high: no read of the bank in the clock after its own
+read (``history bank read on consecutive clocks``), and a capture only on
+the second edge after the bank's read (``history capture not on the second
+edge``). ``rtl_100/temporal_unit.sv`` adds a third, that a word whose read
+was not issued is flagged. Every bench run carries them. ``make
+history-assertion`` applies ``tests/cases/mutants/history_read_twice.patch``
+(the bank reads on write clocks too) to a copy and runs the subframe-order
+bench, which must stop on the first assertion. No case of either bench
+reaches the guard against a second read, because the case generators do not
+build a timer line that the next subframe's line 1 cuts short. With the
+guard removed a scratch case of that kind fires the assertion, and the
+assertion is the test of the guard.
+
+From ``signoff run signoff/paua_tdn_100.toml --only
+lock,design,bench,coverage,mutants`` on the 2.0 RTL (``make bench-100``,
+commit 69bbd7a):
+
+=================================  ==========  ==============
+item                               result      bar
+=================================  ==========  ==============
+locked bench, ten runs at 10 ns    pass        every run
+line coverage                      100%        90%
+branch coverage                    99.1%       90%
+mutants over all modules           25 of 30    26 of 30
+mutants in control logic           14 of 20    14 of 20
+=================================  ==========  ==============
+
+The mutant draw over all modules misses the bar by one and is listed in
+``signoff/pending``. Four survivors are those of release 1.2 (above). The
+fifth (11) inverts the enable of bank 3's capture clock gate, so that the
+capture register loads on every edge except the second after a read. In a
+zero-delay simulation the bank's output holds the read word from its read
+until the bank's next read, which the RTL keeps at least two clocks away,
+so the register holds the same word at the edge where it is read, and no
+bench output differs. Only the capture edge in time differs. Mutant runs
+leave the assertions out, so they cannot catch it either.
+
+The 2.0 RTL gives the same output as the patched RTL on every project
+run, word for word. It differs only in a timer line that the next
+subframe's line 1 cuts short, where release 1.2 gave the cut line's last
+word the next word's history. That word is flagged, and the fields that
+differ (confidence and age) are not specified for a flagged word.
+
 Known weaknesses
 ----------------
 
@@ -229,3 +305,10 @@ committed test:
   the block is built at 3x3.
 * The crossings were simulated with random wire delays up to the
   one-period bound, but metastability was not modelled.
+* No committed case of the 2.0 RTL reaches the guard against a second read
+  of a bank, so its test is a scratch case only, and a mutant that removes
+  the guard would survive.
+* The argument that only flagged words meet the guard holds at 3x3 and for
+  lines without gaps. A gap inside a line is not a format error, and a
+  scratch case with one fires the unflagged-word assertion on the 2.0 RTL
+  (the 1.2 RTL fails the same input on another assertion).
