@@ -594,9 +594,12 @@ $(RESULTS100)/4_cts.odb: $(RESULTS100)/3_place.odb $(STAMPS)/clock.sha
 
 grt-100: $(RESULTS100)/5_1_grt.odb
 
+# the stock repair at global route strung chains of 20 to 31 single-fanout buffers onto the gain
+# products and left them 0.76 ns short (runs/route_100.rst), so the 2.0 base goes from the repaired
+# tree to routing and is repaired on its extracted wires (flow/route_repair.tcl) instead
 $(RESULTS100)/5_1_grt.odb: $(RESULTS100)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS100) clean_route
-	$(ORFS100) grt
+	$(ORFS100) SKIP_INCREMENTAL_REPAIR=1 grt
 
 route-100: $(RESULTS100)/5_3_fillcell.odb
 
