@@ -284,6 +284,79 @@ so the register holds the same word at the edge where it is read, and no
 bench output differs. Only the capture edge in time differs. Mutant runs
 leave the assertions out, so they cannot catch it either.
 
+A third bench of the same top, ``tests/status_resend_tb.sv``, checks the
+status return to the ring (:doc:`interface`, registers and resets, and
+:doc:`spec`, clocks, resets and modes). It makes its own stimulus,
+programs ``EPS`` to 0x0123 over the ring and reads ``STATUS`` and
+``APPLIED_EPS`` back. ``signoff/paua_tdn_100.toml`` names it under
+``[[extra_bench]]``, so coverage and mutants run it and the bench check
+does not.
+
+==============================  ================================================
+run                             check
+==============================  ================================================
+``format_error``                a short line 0 sets the format error; after a
+                                ring reset alone every read from edge 22 returns
+                                the status read before the reset, and earlier
+                                reads return it or 0
+``format_error first_read=1``   the same, after a ``STATUS`` read on the first
+                                edge after the release, which must be dropped
+                                whole
+``format_error first_read=2``   the same with the read on the second edge
+``complete_subframe``           one complete subframe (``STATUS`` 0x0102), then
+                                the ring reset as above
+``frame_marks``                 16 frame marks at different clock phases, each
+                                applying a new eps, which the read whose data
+                                byte is sampled on the sixth ring edge after the
+                                mark must return
+==============================  ================================================
+
+The ring-reset runs also check that a read sent during the reset is not
+forwarded, that ``EPS`` and ``ID`` read their defaults afterwards, and that
+the pixel side keeps the programmed eps until the next frame mark and
+applies the defaults there.
+
+The bounds are derived from the handshake. A transfer across the domains
+is given the 20 ring clocks that the configuration takes after both
+resets, and the ring logic leaves reset on the second edge, so the resent
+status must be held from edge 22. A change at a frame mark takes three
+pixel clocks on the pixel side (input register, applied set, request),
+which end before the second ring edge after the mark at either period.
+The request synchronizer then takes edges 2 and 3 and the capture edge 4.
+One edge is left spare, so the read whose data byte is sampled on edge 6
+must carry the change.
+
+All five runs pass on the 2.0 RTL at 10 ns and at 11.428 ns. The status
+is back by edge 11 after a ring reset. Every change is held by edge 4, and
+a copy of the bench that reads on edge 4 sees 9 of 16 changes late.
+
+Mutant 25 inverts ``needs_status`` for all its readers, its own hold among
+them, so the flag toggles on every ring clock and the pixel side sends its
+status continuously. The ring-reset runs pass on a copy with that change,
+because a transfer is always under way. A change then waits for the
+transfer in progress, and ``frame_marks`` sees 10 of 16 changes late at
+10 ns (8 at 11.428 ns). A copy that inverts only the stored flag (reset to
+0, set by the capture) never resends after a ring reset and fails every
+run, first on ``APPLIED_EPS reads 0000 on edge 23``.
+
+From ``signoff run signoff/paua_tdn_100.toml --only coverage,mutants`` on
+the 2.0 RTL with the status bench:
+
+=================================  ==========  ==============
+item                               result      bar
+=================================  ==========  ==============
+line coverage                      100%        90%
+branch coverage                    99.1%       90%
+mutants over all modules           26 of 30    26 of 30
+mutants in control logic           17 of 20    14 of 20
+=================================  ==========  ==============
+
+``frame_marks`` catches mutant 25 and mutant 92 (the status sender's
+pending flag stuck at 1, which also sends continuously). The draw over all
+modules now passes and its row in ``signoff/pending`` is removed. The
+locked bench alone still catches 83.3% and 70%, and only it counts at a
+release.
+
 The 2.0 RTL gives the same output as the patched RTL on every project
 run, word for word. It differs only in a timer line that the next
 subframe's line 1 cuts short, where release 1.2 gave the cut line's last
@@ -308,6 +381,13 @@ committed test:
 * No committed case of the 2.0 RTL reaches the guard against a second read
   of a bank, so its test is a scratch case only, and a mutant that removes
   the guard would survive.
+* The status bench takes the configuration's approximate 20 ring clocks
+  as the time of one transfer. Its frame-mark bound assumes that eps and
+  the subframe count change on the same pixel clock, and a design that
+  changes them a clock apart would send two transfers and could fail
+  ``frame_marks`` within the specification.
+* No bench resets the ring domain during a status transfer, and the
+  accepted-subframe count is checked only after one complete subframe.
 * The argument that only flagged words meet the guard holds at 3x3 and for
   lines without gaps. A gap inside a line is not a format error, and a
   scratch case with one fires the unflagged-word assertion on the 2.0 RTL
