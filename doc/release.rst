@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the 100 MHz speed grade of the block (``pix_clk`` 10.0 ns),
+a new base closed from synthesis with the function of release 1.2, its
+own spare cells and its own south-pin revision in metal only. Release 1.3
+stays the tapeout database at 87.5 MHz, and ``make signoff-1.3`` still
+builds it. ``make signoff`` now builds release 2.0.
+
+==========================  =====================================  =========================  ========
+revision                    sign-off configuration                 start                      clock
+==========================  =====================================  =========================  ========
+base, release 2.0           ``signoff/paua_tdn_100.toml``          synthesis                  10.0 ns
+south-pin, release 2.0      ``signoff/paua_tdn_100_eco.toml``      2.0 base, metal only       10.0 ns
+==========================  =====================================  =========================  ========
+
+**Release 2.0 is in progress and not signed off.** Its RTL
+(``design_100.json``), constraints, case set, configurations and flow are
+in place, and the 2.0 base has been built through global routing. No
+release run has been made.
+
+The changes from release 1.2:
+
+* The history banks' output is captured on the second edge after the
+  read, under a two-cycle multicycle that the RTL's assertions prove. A
+  read of a bank in the clock after its own read is never issued
+  (:doc:`spec`, 100 MHz grade).
+* No register stage was added, because the trial at speed found only the
+  history capture failing once placement was repaired
+  (``runs/trial_100.rst``). The latency margin stays at 10 clocks.
+* Setup repair runs at placement, the spare groups (each with its flop)
+  and the corridor buffers are placed before the clock tree, and global
+  routing goes without the stock repair (:doc:`floorplan`, changes at
+  100 MHz).
+* The power budget is 108.5 mW with 22.8 mW of clock network, the
+  87.5-MHz energy per pixel (:doc:`spec`, power budget of the grade).
+* The 2.0 configurations run a case set made for 4.0 pixel clocks per
+  ring cycle (:doc:`verification`, release 2.0).
+
 Release 1.3
 -----------
 
