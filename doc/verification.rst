@@ -271,12 +271,11 @@ locked bench, ten runs at 10 ns    pass        every run
 line coverage                      100%        90%
 branch coverage                    99.1%       90%
 mutants over all modules           25 of 30    26 of 30
-mutants in control logic           14 of 20    14 of 20
+mutants in control logic           16 of 20    14 of 20
 =================================  ==========  ==============
 
-The mutant draw over all modules misses the bar by one and is listed in
-``signoff/pending``. Four survivors are those of release 1.2 (above). The
-fifth (11) inverts the enable of bank 3's capture clock gate, so that the
+With those two benches the draw over all modules missed the bar by one.
+Four survivors are those of release 1.2 (above). The fifth (11) inverts the enable of bank 3's capture clock gate, so that the
 capture register loads on every edge except the second after a read. In a
 zero-delay simulation the bank's output holds the read word from its read
 until the bank's next read, which the RTL keeps at least two clocks away,
