@@ -594,17 +594,9 @@ $(RESULTS100)/4_cts.odb: $(RESULTS100)/3_place.odb $(STAMPS)/clock.sha
 
 grt-100: $(RESULTS100)/5_1_grt.odb
 
-# the stock repair at global route strung chains of 20 to 31 single-fanout buffers onto the gain
-# products and left them 0.76 ns short (runs/route_100.rst), so the 2.0 base goes from the repaired
-# tree to routing and is repaired on its extracted wires (flow/route_repair.tcl) instead
-GRT100 = SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_post_100.tcl
-
-$(STAMPS)/route100.sha: $(ROUTE_SCRIPTS) flow/global_route_post_100.tcl FORCE
-	$(content_stamp)
-
-$(RESULTS100)/5_1_grt.odb: $(RESULTS100)/4_cts.odb $(STAMPS)/route100.sha
+$(RESULTS100)/5_1_grt.odb: $(RESULTS100)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS100) clean_route
-	$(ORFS100) $(GRT100) grt
+	$(ORFS100) grt
 
 route-100: $(RESULTS100)/5_3_fillcell.odb
 

@@ -1,0 +1,48 @@
+Global route of the 2.0 base
+============================
+
+The first 2.0 base (commit 417e6f8, 8 threads) went through placement with
+the spare stage (85 groups, each with its flop, and the 36 corridor
+buffers), the clock tree and the stock global route with its incremental
+repair. The tree's own repair left setup at -0.169 ns on placement
+estimates, with 1,954 hold buffers.
+
+Global routing had no overflow (Metal2 25.4%, Metal3 27.4%, Metal4 6.7%,
+Metal5 8.7% used) and 5,993,568 um of wire. Its repair left 26 endpoints
+failing at the slow corner in ``func`` mode on global-route parasitics
+(``make timing-groups-100``)::
+
+    unit of the endpoint              cause        endpoints  worst ns    tns ns  cells
+    guided filter, means and gain     logic depth         25    -0.763     -8.86     55
+    guided filter, column statistics  wire                 1    -0.184     -0.18     41
+
+All 25 gain-product endpoints start at one register of the reciprocal
+(``rec[9]``). The worst path runs through a chain of 31 ``rebuffer`` cells,
+each ``sg13g2_buf_1`` driving the next one, within 20 um of each other,
+3.6 ns in all. The repair left three such chains (31, 22 and 20 cells) and
+a fourth of 4. The chain's hold slack at the fast corner is +2.0 ns, so it
+serves no hold repair.
+
+Two changes were tried on that database and not kept:
+
+==========================================  ==============  ==============
+change                                      WNS (ns)        TNS (ns)
+==========================================  ==============  ==============
+stock repair (kept)                         -0.763 (func)   -9.0 (func)
+chains removed, then setup repair without   -2.30 (flow)    -33.2 (flow)
+new buffers
+no repair at global route                   -1.72 (flow),   -472.2 (flow)
+                                            -1.49 (func)
+==========================================  ==============  ==============
+
+Removing the 77 chained cells put the chains' loads back on a weak
+``sg13g2_nand3_1`` (2.1 ns into 0.19 pF), and a repair without buffering
+could not recover it. Without the repair at global route, 257 endpoints
+failed in ``func`` mode across the column statistics, the window sums,
+the reciprocal and the gain products, which shows that the tree's repair
+on placement estimates is 1 to 1.5 ns short of the routed wires. The
+stock repair therefore stays, the base is routed from it, and the repair
+on the extracted wires after routing (``flow/route_repair.tcl``) is left
+to close the gain products. The 1.x note that setup reads about 0.6 ns
+worse at global route than once extracted was not checked on this base
+before routing.
