@@ -19,64 +19,66 @@ at the east end of the south bank row. The spare cells that the timer
 change uses are yellow (`doc/images/spare_cells_used.png` shows them close
 up).*
 
-**Status: release 1.3 released.** Its release run gave SIGNOFF PASS on
-the spared base and both release 1.3 revisions, and `signoff run
---release` gave SIGNOFF PASS (30) on both release 1.3 revisions.
-Release 1.3 is the tapeout database. It has the base layers of release
-1.1 with 89 spare groups and the 36 corridor buffers added (the spared
-base). On them, the timer change of release 1.2 and the south-pin
-revision are each made in metal only (`doc/release.rst`).
+**Status: release 1.3 released; release 2.0 in progress, not signed
+off.** Release 1.3 is the tapeout database at 87.5 MHz. Its release run
+gave SIGNOFF PASS on the spared base and both release 1.3 revisions, and
+`signoff run --release` gave SIGNOFF PASS (30) on both release 1.3
+revisions. It has the base layers of release 1.1 with 89 spare groups and
+the 36 corridor buffers added (the spared base). On them, the timer change
+of release 1.2 and the south-pin revision are each made in metal only
+(`doc/release.rst`). `make signoff-1.3` builds it.
 
-Its release run was one `make signoff` from a clean clone of commit
-899d138, in an empty build folder at 8 threads. It took 5 h 46 min, with
-a peak of 34.8 GB of summed resident memory (`runs/release13.rst`). It
-built the release 1.1 base, the spared base and both release 1.3
-revisions, and `signoff run --record` gave SIGNOFF PASS on all three.
-The release 1.3 revisions changed 0 cells, and `frozen` held
-`base_layers`.
+Release 2.0 is a speed grade of the same block at 100 MHz (`pix_clk`
+10.0 ns), closed as a new base from synthesis with the function of
+release 1.2, and `make signoff` now builds it. Its RTL captures each
+history bank's output on the second edge after the read under a proved
+multicycle, and needs no added register stage (`runs/trial_100.rst`).
+Its spare groups, each with a spare flop, go in before the clock tree.
+The 2.0 base has been built through global routing, where 25 endpoints of
+the guided filter's gain products still fail (`runs/route_100.rst`). No
+2.0 database is routed or signed off yet, and no release run was made.
 
-That run's own checks stopped after the spare report's listed
-flop-reach failure. The Makefile bug behind this is now fixed. The checks
-that had not run were then run on the run's databases, and all passed.
-
+Release 1.3's release run was one `make signoff` from a clean clone of
+commit 899d138, in an empty build folder at 8 threads. It took 5 h 46 min,
+with a peak of 34.8 GB of summed resident memory (`runs/release13.rst`).
 The kit's extra DRC rules ran to a verdict in all nine parts on the
 release 1.3 base's GDS, with no marker (`runs/drc_deck.rst`). The spare
-flops reach only 1,048 um of the 250-um target. This is listed in
-`signoff/pending` after three attempts (see below).
+flops of release 1.3 reach only 1,048 um of the 250-um target, which is
+listed in `signoff/pending` after three attempts. The 2.0 spare stage puts
+a flop in every group and reaches 240 um on the trial.
 
 ## Targets and results
 
-The figures come from the release run of commit 899d138
-(`runs/release13.rst`, `runs/signoff.csv`): `signoff run --record` on
-each release 1.3 revision, and the project's own checks on the same
-databases. Timing is at the slow corner (1.08 V, 125 C) with maximum RC,
-5% OCV and 0.35 ns of setup uncertainty, in both modes; hold is at the
-fast corner with minimum RC. The signed-off figures of release 1.2 (setup
-+0.413 ns, hold +0.030 ns, 90.51 and 90.56 mW) and of the earlier
-releases are in `doc/release.rst`.
+Release 1.3 figures come from the release run of commit 899d138
+(`runs/release13.rst`, `runs/signoff.csv`): `signoff run --record` on each
+revision and the project's own checks on the same databases. Release 2.0
+figures come from the working build of commit 5085c59 and are not sign-off
+figures: timing is read by `flow/timing_paths.tcl` on estimated wires,
+and power is the trial's estimate. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.35 ns of setup uncertainty, in both
+modes; hold is at the fast corner. The spared base of release 1.3 and the
+earlier releases are in `doc/release.rst`.
 
-| target | specification | spared base | release 1.3 base | release 1.3 south-pin |
-|---|---|---|---|---|
-| pixel clock | 87.5 MHz (11.428 ns) | setup WNS +0.414 ns | setup WNS +0.374 ns | setup WNS +0.374 ns |
-| hold | no violation, slow and fast corners | WNS +0.031 ns (fast) | WNS +0.031 ns (fast) | WNS +0.031 ns (fast) |
-| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass; port-register skew 0.130 ns | the same | taps 5.1 ns, depth 6.2 ns in the SDC; `sdc`, `constrained` pass |
-| clock insertion delay | at most 3.0 ns | 2.770 ns (`make clock-report`, extracted) | 2.770 ns | 2.770 ns |
-| clock skew | at most 0.6 ns | 0.535 ns | 0.535 ns | 0.535 ns |
-| clock slew | 150 ps at typical | 133.1 ps | 133.1 ps | 133.1 ps |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | met | met | met |
-| throughput, latency | 1 pixel per clock; h line periods + 40 clocks | 1.0; 10 clocks of margin (bench) | the same | the same |
-| power | at most 95 mW at typical on the workload | 90.69 mW | 90.69 mW | 90.74 mW |
-| clock network power | at most 20 mW | 15.98 mW | 15.98 mW | 15.98 mW |
-| static IR drop | within 3% per rail | 0.075% worst rail | 0.075% | 0.075% |
-| outline, pin edges | about 3:2 at 54%; taps west, depth east (ECO: east half of south edge), ring north | as in 1.1, 57.0% final | as in 1.1 | depth pins on the south edge (`--eco` check) |
-| routing, antennas, DRC, LVS | clean, no waiver | 0, 0, main deck 0 markers, LVS passes | the same | the same |
-| spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,861 with 361 ties (2.72%); logic kinds within 243 um, diodes 234 um, flops 1,048 um (open) | 20 used (18 by the timer change, one diode for its antennas, one by the spare stage), 1,480 free | 36 corridor buffers used, 1,444 free |
-| ECO size | at most 400 cells added, resized or moved | 1,683 added (spares, the spared base's own goal) | 0 (`frozen` with `base_layers`) | 0 (`frozen` with `base_layers`) |
-| ECO clock tree | unchanged | `frozen` passes, the 40 spare flops listed as sinks | `frozen` passes | `frozen` passes |
-| equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass (1.1 RTL) | `rtl`, `equiv` pass (patched RTL) | `rtl`, `equiv` pass (patched RTL) |
-| size | about 32,000 cells | 45,375 logic cells (limit 64,000) | the same cells | the same cells |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 75% (locked bench) | 86.7%, 80% (both benches) | the same |
-| coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.1% | the same |
+| target | specification | 1.3 base (87.5 MHz) | 1.3 south-pin | 2.0 base (100 MHz) | 2.0 south-pin |
+|---|---|---|---|---|---|
+| pixel clock | 87.5 MHz (11.428 ns); 2.0: 100 MHz (10.0 ns) | setup WNS +0.374 ns | setup WNS +0.374 ns | -0.763 ns at global route (25 endpoints, gain products) | not built |
+| hold | no violation, slow and fast corners | WNS +0.031 ns (fast) | WNS +0.031 ns (fast) | not judged yet | not built |
+| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass | taps 5.1 ns, depth 6.2 ns; `sdc`, `constrained` pass | in `constraints/paua_tdn_100.sdc` | in `constraints/paua_tdn_100_eco.sdc` |
+| clock insertion delay | at most 3.0 ns | 2.770 ns (`make clock-report`, extracted) | 2.770 ns | 2.701 ns before routing (spare stage trial) | not built |
+| clock skew | at most 0.6 ns | 0.535 ns | 0.535 ns | 0.358 ns before routing (spare stage trial) | not built |
+| clock slew | 150 ps at typical | 133.1 ps | 133.1 ps | not judged yet | not built |
+| throughput, latency | 1 pixel per clock; h line periods + 40 clocks | 1.0; 10 clocks of margin (bench) | the same | 1.0; 10 clocks of margin (bench at 10 ns) | the same RTL |
+| power | 95 mW at 87.5 MHz; 108.5 mW at 100 MHz, typical, workload | 90.69 mW | 90.74 mW | about 104.5 mW (trial, estimate) | not built |
+| clock network power | 20 mW; 22.8 mW at 100 MHz | 15.98 mW | 15.98 mW | about 18.3 mW (scaled estimate) | not built |
+| static IR drop | within 3% per rail | 0.075% worst rail | 0.075% | not judged yet | not built |
+| outline, pin edges | about 3:2 at 54%; taps west, depth east (ECO: east half of south edge), ring north | as in 1.1, 57.0% final | depth pins on the south edge | as in 1.1, 57% placed | not built |
+| routing, antennas, DRC, LVS | clean, no waiver | 0, 0, main deck 0 markers, LVS passes | the same | no overflow at global route | not built |
+| spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,861 (2.72%); logic kinds within 243 um, flops 1,048 um (open) | 36 corridor buffers used | 85 groups, every one with a flop, and 36 corridor buffers (1,826 cells); reach not judged on the base yet | not built |
+| ECO size, clock tree | 0 cells changed in metal only, clock tree kept | 0 (`frozen` with `base_layers`) | 0 | - | not built |
+| equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass (patched RTL) | the same | not judged yet | not built |
+| size | 64,000 logic cells; 96,000 synthesized | 45,375 logic cells | the same | 89,885 synthesized (trial) | the same |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% (both benches) | the same | 86.7%, 85% with three benches; locked bench alone 83.3% (release bar missed) | the same RTL |
+| coverage | 90% of lines and branches | 100%, 99.1% | the same | 100%, 99.1% | the same RTL |
 
 ## What is closed and what is open
 
@@ -130,9 +132,36 @@ Closed:
   scan shift with the tied spare flops skipped and counted, the
   subframe-order bench on both release 1.3 netlists, floorplan and ECO
   checks with their self-tests, the spare report and its self-test);
-- design review R14 to R19 (`doc/design_review.rst`).
+- design review R14 to R19 (`doc/design_review.rst`);
+- release 2.0 so far: the locked limits of the grade, the trial at speed
+  of the release 1.2 function (`make trial-100`, `runs/trial_100.rst`),
+  the 2.0 RTL (`design_100.json`, `rtl_100/`) with the history read
+  captured on the second edge and its assertions, seen firing on a mutant
+  (`make history-assertion`), the multicycle in
+  `constraints/paua_tdn_100.sdc`, the 100 MHz case set with its check
+  (`make cases-check`), the status bench (`tests/status_resend_tb.sv`),
+  coverage and mutants on the 2.0 RTL, the four-state check
+  (`make xcheck-100`), the spare stage before the clock tree
+  (`flow/spare_cells_100.tcl`), both 2.0 sign-off configurations, the
+  power budget of the grade (`doc/spec.rst`), and design review R20 to
+  R24.
 
 Open:
+- release 2.0: the base is built through global routing only. Its gain
+  products miss 0.763 ns there (`runs/route_100.rst`), and a restructured
+  gain product in the RTL is the next step. Routing, the 2.0 sign-off
+  runs, the metal-only south-pin revision, the own checks on both 2.0
+  netlists, the extra DRC parts on the 2.0 GDS, the layout picture of the
+  routed 2.0 base and the release run are all still to come;
+- at a release only the locked bench counts for mutants, and on the 2.0
+  RTL it catches 25 of 30 (83.3%, bar 85%). The new survivor inverts a
+  history bank's capture-gate enable, which a zero-delay simulation cannot
+  tell apart (`doc/verification.rst`, release 2.0), so `--release` will
+  fail on it;
+- no committed case reaches the 2.0 guard against reading a bank in the
+  clock after its own read; a scratch case did;
+- the subframe-order bench keeps its fixed 11.428-ns period, so it runs
+  the 2.0 RTL at the 87.5-MHz ring ratio only;
 - release 1.3's release run (`runs/release13.rst`): the own checks
   after the spare report did not run, because of a Makefile bug that is
   now fixed. They were run by hand on the run's databases and all passed.
@@ -184,26 +213,18 @@ Open:
 ## Using the repository
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls
-it. It runs the model's unit tests, the four-state check on the frozen and
-on the patched RTL, `signoff run signoff/paua_tdn.toml --only
-lock,design,bench`, `signoff run signoff/paua_tdn_fix.toml --only
-lock,design,bench,coverage,mutants` (both benches on the patched RTL) and
-the subframe-order bench, side by side with the flow through detailed
-placement, then checks the placed design against the floorplan and scan
-targets, shifts a pattern through every scan chain and runs the early
-sign-off on it. The flow goes past global placement because the keep-outs
-are only held once the column update has been moved into its lane and
-legalized. `.ci/run` pins the thread count at 8. A run of it in a clean
-clone of commit 3e608f9 with an empty HOME passed in 32 minutes (1,919 s),
-on a machine that was idle but for the last 7 minutes of one GDS step at
-its start. That is over the 20-minute aim. The flow through
-detailed placement sets it: in that run synthesis took 9.0 minutes,
-global placement 9.2, the placement repair 3.6 and detailed placement 2.9,
-while the benches, coverage and mutants (707 s for the patched RTL's
-mutants) ran beside them. Synthesis and placement are the release flow's
-own steps, so CI keeps them as they are. The last run of release 1.1, at 8 threads on an idle
-machine (commit 508e1bf), took 12 minutes, before the second bench and its
-mutants were added.
+it. It covers release 2.0: the model's unit tests, the regeneration check
+of both case sets, `signoff run signoff/paua_tdn_100.toml --only
+lock,design,bench,coverage,mutants` (the locked bench, the subframe-order
+bench and the status bench on the 2.0 RTL), the subframe-order bench on
+its own, the four-state check and the history assertion's mutant, side by
+side with the 2.0 flow through detailed placement (spare stage included),
+then the floorplan and scan checks, a scan shift through every chain and
+the early sign-off on the placed 2.0 base. Of release 1.3 it keeps the
+locked bench on the patched RTL (`make bench-1.3`), which takes a minute.
+The 1.x flow is left out, because the 2.0 flow runs the same floorplan,
+placement and scan scripts. `.ci/run` pins the thread count at 8. The 2.0
+CI has not yet been timed in a clean clone; the 1.3 CI took 32 minutes.
 
 | target | does |
 |---|---|
@@ -211,7 +232,10 @@ mutants were added.
 | `make outline` | sizes the core from the synthesized area into `flow/outline.mk` |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global and detailed routing, fill and GDS |
 | `make clock-trim`, `make route-repair` | the clock trim and the repair on the routed database, both in the chain to GDS |
-| `make signoff` | release 1.3: the base of 1.1, the spared base and both metal-only revisions to GDS, `signoff run --record` on the spared base beside the metal-only stages, then on both release 1.3 revisions two at a time, and the project's own checks on all three (`make metal-checks`); `make signoff-1.2` and `make signoff-1.1` do the same for the earlier releases |
+| `make signoff` | release 2.0: the 2.0 base to GDS, its `signoff run --record` beside the metal-only south-pin stage, then the south-pin revision's beside the own checks (`make checks-100`); `make signoff-1.3` builds and signs off release 1.3 as before (the base of 1.1, the spared base and both metal-only revisions, `make metal-checks`), and `make signoff-1.2` and `make signoff-1.1` the earlier releases |
+| `make trial-100`, `make synth-100`, `make place-100`, `make cts-100`, `make grt-100`, `make route-100`, `make gds-100`, `make eco-100` | the trial at speed and the 2.0 flow stages, and the 2.0 south-pin revision in metal only |
+| `make timing-groups-100` | failing endpoints of the newest 2.0 database grouped by unit and cause |
+| `make bench-100`, `make order-bench-100`, `make xcheck-100`, `make history-assertion`, `make cases-check` | the 2.0 function checks that CI runs |
 | `make spare`, `make metal`, `make eco-metal` | the spare stage on the routed base of 1.1, and the timer change and the south-pin revision on it in metal only |
 | `make spare-report`, `make metal-image` | the spare report (count and reach by kind) with its self-test, and the picture of the release 1.3 base |
 | `make flop-reach-bound` | the reach that a spare flop could have on the release 1.1 base under wider clock-attachment rules (`runs/spare_cells.rst`) |
