@@ -519,3 +519,33 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck)
      - 1,861 spare cells (2.72%); 0 cells changed in metal; 90.69, 90.69, 90.74 mW; own checks passed, the flop reach listed; ``--release`` on both 1.3 revisions: SIGNOFF PASS (30)
      - :doc:`release13`
+   * - trial at speed: the release 1.2 function at 10.0 ns (``make trial-100``)
+     - 09c881c
+     - detailed placement, then setup repair at placement on a copy
+     - -1.060 before repair; -0.163 after (the 640 history-capture endpoints), -0.137 elsewhere
+     - -111.85; -95.2 after
+     - not read
+     - not run
+     - not run
+     - 89,885 synthesized cells, 57% placed; about 104.5 mW on the workload (estimate)
+     - :doc:`trial_100`
+   * - 2.0 spare stage before the tree, on a copy of the repaired trial
+     - ca8ab5e
+     - spare stage and clock tree on the copy
+     - -0.305 after the tree (placement estimates)
+     - -5.93
+     - +0.067 (fast)
+     - not run
+     - not run
+     - 87 groups, 1,868 cells (2.72%), flops within 240.1 um; skew 0.358 ns, insertion 2.701 ns
+     - :doc:`spare_cells_100`
+   * - first 2.0 base (``make grt-100``)
+     - 417e6f8 (route settings 5085c59)
+     - global route with the stock repair
+     - -0.763 (global-route estimates)
+     - -9.0
+     - not read
+     - 0
+     - not run
+     - 85 spare groups with flops; chains of 20 to 31 buffers left by the repair
+     - :doc:`route_100`
