@@ -223,8 +223,12 @@ then the floorplan and scan checks, a scan shift through every chain and
 the early sign-off on the placed 2.0 base. Of release 1.3 it keeps the
 locked bench on the patched RTL (`make bench-1.3`), which takes a minute.
 The 1.x flow is left out, because the 2.0 flow runs the same floorplan,
-placement and scan scripts. `.ci/run` pins the thread count at 8. The 2.0
-CI has not yet been timed in a clean clone; the 1.3 CI took 32 minutes.
+placement and scan scripts. `.ci/run` pins the thread count at 8. A run
+of it in a clean clone of commit 0f57a25 with an empty HOME passed in 22
+minutes (1,324 s), on a machine that was also routing the 2.0 base and
+running the kit's extra DRC rules. That is within the 32 minutes of the
+1.3 CI and over the 20-minute aim. The 2.0 flow through detailed placement
+and the mutants (548 s) set it.
 
 | target | does |
 |---|---|
