@@ -726,3 +726,11 @@ signoff-100-run: $(RESULTS100)/6_final.gds
 
 eco-signoff-100-run: $(ECO_RESULTS100)/6_final.gds
 	signoff run signoff/paua_tdn_100_eco.toml -j $(THREADS) --record
+
+# pictures of the routed 2.0 base: with its standard cells, and with the macros and spares alone
+.PHONY: image-100
+image-100: doc/images/routed_100.png
+
+doc/images/routed_100.png: $(RESULTS100)/6_final.gds flow/spare_image_100.tcl
+	ROUTED_ODB=$(RESULTS100)/6_final.odb CELLS_IMAGE=$@ SPARES_IMAGE=doc/images/spares_100.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/spare_image_100.tcl
