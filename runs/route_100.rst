@@ -46,3 +46,37 @@ on the extracted wires after routing (``flow/route_repair.tcl``) is left
 to close the gain products. The 1.x note that setup reads about 0.6 ns
 worse at global route than once extracted was not checked on this base
 before routing.
+
+Detailed route and the repair on extracted wires
+------------------------------------------------
+
+Detailed routing took 30 minutes at 8 threads and ended with no router
+violation and no antenna violation. The two clock-trim passes added delay
+stages in front of the earliest subtrees, and the repair on the extracted
+wires then found no setup violation at all::
+
+    clock_trim: extracted, latest late 2.915 ns, earliest early 2.123 ns, least credit 0.054 ns
+    route_repair: routed, setup WNS 0.549 ns (0 endpoints), hold WNS 0.011 ns
+    route_repair: repaired, setup WNS 0.549 ns (0 endpoints), hold WNS 0.059 ns
+
+The gain products that missed 0.763 ns at global route therefore pass
+once the wires are extracted, so the estimate at global route was more
+than 1.3 ns pessimistic on them, and the RTL keeps the gain product as it
+is. A split of the product across stages 16 and 17, tried on a
+standalone guided filter, gave stage 16 about 0.5 ns and took 2.6 ns from
+stage 17, and was reverted. The route repair's slack is the flow's own
+extraction in the flow's mode; on release 1.1 it read about 0.45 ns more
+than sign-off.
+
+The clock report on the final database (``make clock-100``):
+
+==================  ==========  ======
+figure              2.0 base    limit
+==================  ==========  ======
+insertion delay     2.915 ns    3.0 ns
+skew                0.557 ns    0.6 ns
+sinks on a clock    7,009       every
+==================  ==========  ======
+
+Both limits hold, with less margin than release 1.3 (2.770 ns and
+0.535 ns). The spare flops of the 85 groups are among the sinks.
