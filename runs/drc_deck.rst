@@ -139,3 +139,29 @@ release run's GDS of the release 1.3 base. The front-end and latch-up parts
 part (``extra5``) checks only this revision's metal, not the south-pin
 revision's.
 
+
+Release 1.3 south-pin revision
+------------------------------
+
+The metal part had never run on the south-pin revision's own metal. The
+release 1.3 databases were built again in an empty build folder from
+commit 195058f (the flow of release 1.1 and the spare stage at 8 threads,
+the metal-only stages at 4, as the release run did). The rebuilt stages
+printed the release run's figures: 89 groups with 40 flops, 1,861 spare
+and tie cells, a longest spare clock branch of 44.0 um, and 77 nets routed
+by the south-pin stage. The whole deck then ran on that revision's GDS,
+from 00:19 UTC, with an output folder of its own::
+
+    signoff run signoff/paua_tdn_drc_extra.toml --only drc \
+      -D results=build/flow/results/ihp-sg13g2/paua_tdn/ecometal -j 5 --out build/signoff/drc_extra_eco13
+
+The metal part (``extra5``) finished in 452 s, and its log reads::
+
+    Number of DRC errors for maximum rule set: 0
+
+The main deck's three parts and the latch-up parts ``extra1`` to
+``extra3`` also finished with no marker. At the time of writing the
+front-end part (``extra0``) and the latch-up part with LU.c and LU.c1
+(``extra4``) were still running, so the command had not yet given its
+verdict. Those two parts check base layers, which ``frozen`` with
+``base_layers`` proves equal to the release 1.3 base's, where they passed.
