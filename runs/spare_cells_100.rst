@@ -178,3 +178,19 @@ Open points
 * The stage's own guards were seen to stop on a cell in a corridor
   buffer's place and on a database whose trunk is built. The guard against
   moved cells was not seen to fail.
+
+In the 2.0 base
+---------------
+
+In the flow (commit 417e6f8) the stage kept 85 groups of the 91 lattice
+points, each with its flop, and the corridor cells as above::
+
+    spare_plan_100: 85 groups, each with a flop on pix_clk, 1785 cells with their ties
+    spare_cells_100: 1785 group cells and 41 corridor cells, 85 spare flops on pix_clk; legalization moved spare_g56_flop 60.0 um
+
+On the routed 2.0 base (``make spare-report-100``) the report passes:
+1,826 spare cells with 345 ties, 2.44% of 74,709 standard cells, none
+used, and every kind within 243.8 um of every standard cell, the spare
+flops included (243.8 um, against 1,048 um in release 1.3). Its self-test
+rejected all 4 bad copies. The scan shift passes through all nine chains
+with the 85 spare flops skipped, and the floorplan check passes.
