@@ -159,9 +159,25 @@ The metal part (``extra5``) finished in 452 s, and its log reads::
 
     Number of DRC errors for maximum rule set: 0
 
-The main deck's three parts and the latch-up parts ``extra1`` to
-``extra3`` also finished with no marker. At the time of writing the
-front-end part (``extra0``) and the latch-up part with LU.c and LU.c1
-(``extra4``) were still running, so the command had not yet given its
-verdict. Those two parts check base layers, which ``frozen`` with
-``base_layers`` proves equal to the release 1.3 base's, where they passed.
+Every part ran to a verdict with no marker, and the command gave PASS in
+6,213 s (1 h 44 min, on a machine that was also routing and signing off
+the 2.0 base)::
+
+    PASS  drc          3 of 3 items passed, 6213 s
+
+======  ==========  ==========
+part    time (s)    markers
+======  ==========  ==========
+wells   450         0
+front   403         0
+back    364         0
+extra0  4,529       0
+extra1  780         0
+extra2  821         0
+extra3  774         0
+extra4  5,473       0
+extra5  452         0
+======  ==========  ==========
+
+The same two notes stand: the kit's SRAM macros are black boxes, and
+density was not checked.
