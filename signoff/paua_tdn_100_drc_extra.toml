@@ -1,0 +1,141 @@
+include = ["signoff/paua_tdn_100.limits.toml", "signoff/paua_tdn_100.power.toml"]
+design = "design_100.json"
+# the kit's extra rules on the 2.0 base, run apart from the sign-off with --only drc: flat over the
+# SRAM arrays, their front-end and latch-up parts took one and a half hours each on one thread
+# (runs/drc_deck.rst), so every time-out is tripled
+patience = 3
+
+[vars]
+results = "build/flow100/results/ihp-sg13g2/paua_tdn/base"
+layout = "6_final"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/$layout.odb"
+gds = "$results/6_final.gds"
+
+# every rule of the kit's deck, the extra ones included
+[decks]
+extra_rules = true
+
+# power held at the specification's energy per pixel at 100 MHz (doc/spec.rst, power budget of
+# the 100 MHz grade), on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 108.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 22.8
+
+[[mode]]
+name = "func"
+sdc = ["constraints/paua_tdn_100.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/paua_tdn_100.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through the two-stage reset synchronizers u_pix_reset and u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the ports drive the resets directly while scan shifts"
+
+# configuration, ring_clk to pix_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_sender.request"]
+reason = "four-phase request of the configuration handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_sender.hold"]
+reason = "configuration held stable from the request until the acknowledge returns; sampled under the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_config.u_config_receiver.acknowledge"]
+reason = "acknowledge of the configuration handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_config.needs_config"]
+reason = "level flag, set by a pixel-domain reset until the next configuration arrives"
+
+# status, pix_clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_config.u_status_sender.request"]
+reason = "four-phase request of the status handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_config.u_status_sender.hold"]
+reason = "status held stable from the request until the acknowledge returns; sampled under the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_status_receiver.acknowledge"]
+reason = "acknowledge of the status handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.needs_status"]
+reason = "level flag, set by a ring-domain reset until the next status arrives"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops in the floorplan and are stitched into chains after global placement"
+
+# the bench of the timer change, beside the locked one
+[[extra_bench]]
+top = "subframe_order_tb"
+files = ["tb/subframe_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=slot_reuse",
+  "+test=timer_minus_1",
+  "+test=timer_minus_1_short",
+  "+test=timer_at",
+  "+test=timer_plus_1",
+  "+test=timer_plus_1_long",
+  "+test=timer_plus_223",
+  "+test=timer_plus_224",
+  "+test=vblank_edge",
+  "+test=cut_pending",
+  "+test=cut_running",
+  "+test=frame_mark",
+]
+
+# status sent to the ring side on a change and after a ring-domain reset alone
+[[extra_bench]]
+top = "status_resend_tb"
+files = ["tests/status_resend_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=format_error",
+  "+test=format_error +first_read=1",
+  "+test=format_error +first_read=2",
+  "+test=complete_subframe",
+  "+test=frame_marks",
+]
