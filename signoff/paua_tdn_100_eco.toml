@@ -137,3 +137,16 @@ plusargs = [
   "+test=cut_running",
   "+test=frame_mark",
 ]
+
+# status sent to the ring side on a change and after a ring-domain reset alone
+[[extra_bench]]
+top = "status_resend_tb"
+files = ["tests/status_resend_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=format_error",
+  "+test=format_error +first_read=1",
+  "+test=format_error +first_read=2",
+  "+test=complete_subframe",
+  "+test=frame_marks",
+]
