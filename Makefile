@@ -734,3 +734,11 @@ image-100: doc/images/routed_100.png
 doc/images/routed_100.png: $(RESULTS100)/6_final.gds flow/spare_image_100.tcl
 	ROUTED_ODB=$(RESULTS100)/6_final.odb CELLS_IMAGE=$@ SPARES_IMAGE=doc/images/spares_100.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/spare_image_100.tcl
+
+# hand-off views of both 2.0 revisions
+.PHONY: views-100 views-eco-100
+views-100:
+	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(RESULTS100) VIEW_OUT=$(VIEWS)/base_100 VIEW_SDC=$(CURDIR)/$(CONSTRAINTS100)
+
+views-eco-100:
+	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(ECO_RESULTS100) VIEW_OUT=$(VIEWS)/eco_100 VIEW_SDC=$(ECO_SDC100)

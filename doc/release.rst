@@ -17,10 +17,35 @@ base, release 2.0           ``signoff/paua_tdn_100.toml``          synthesis    
 south-pin, release 2.0      ``signoff/paua_tdn_100_eco.toml``      2.0 base, metal only       10.0 ns
 ==========================  =====================================  =========================  ========
 
-**Release 2.0 is in progress and not signed off.** Its RTL
-(``design_100.json``), constraints, case set, configurations and flow are
-in place, and the 2.0 base has been built through global routing. No
-release run has been made.
+**Release 2.0 is in progress and not declared.** In the working build,
+``signoff run --record`` gave SIGNOFF PASS (29) on the 2.0 base. The
+south-pin revision, made in metal only with 0 cells changed, passed every
+check but ``mutants``, because its configuration did not yet name the
+status bench, and its coverage and mutants were run again with it. No
+release run from a clean clone has been made, and ``--release`` has not
+been run.
+
+====================================  ============  ============  ========
+figure                                2.0 base      2.0 south     limit
+====================================  ============  ============  ========
+setup WNS, slow, max RC (ns)          +0.118        +0.118        0
+hold WNS, fast, min RC (ns)           +0.048        +0.048        0
+clock insertion / skew (ns)           2.915/0.557   2.915/0.557   3.0/0.6
+power / clock network (mW)            106.57/19.26  106.62/19.26  108.5/22.8
+IR drop (%)                           0.090         0.090         3
+depth output slack at 6.2 ns (ns)     -             +0.92         0
+cells changed in metal                -             0 (77 nets)   0
+spare cells, share                    1,826, 2.44%  the same      1 to 3%
+largest spare distance, flops (um)    243.8         the same      250
+synthesized cells                     90,524        the same      96,000
+====================================  ============  ============  ========
+
+The clock figures come from ``make clock-100`` and the depth slack from
+the sign-off run's own extracted parasitics of the south-pin revision.
+The own checks passed on the 2.0 base (spare report, clock report, scan
+shift through all nine chains with the 85 spare flops skipped, floorplan
+check, the subframe-order bench on its gate netlist) and on the south-pin
+revision (clock report, ECO floorplan check, subframe-order bench).
 
 The changes from release 1.2:
 

@@ -549,3 +549,33 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - not run
      - 85 spare groups with flops; chains of 20 to 31 buffers left by the repair
      - :doc:`route_100`
+   * - 2.0 base routed and signed off in the working build (``make gds-100``, ``signoff run signoff/paua_tdn_100.toml --record``)
+     - 5085c59 (RTL and scripts as at 7549dd4)
+     - GDS; SIGNOFF PASS (29)
+     - +0.118 (max RC); +0.549 by the route repair's own extraction
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0 (main deck)
+     - 106.57 mW, clock 19.26 mW; insertion 2.915 ns, skew 0.557 ns; 1,826 spare cells, flops within 243.8 um
+     - :doc:`route_100`
+   * - 2.0 south-pin revision in metal only (``make eco-100``, ``signoff run signoff/paua_tdn_100_eco.toml --record``)
+     - 5085c59
+     - GDS; SIGNOFF FAIL on mutants only (25 of 30, status bench not yet named)
+     - +0.118; depth output +0.92 at 6.2 ns
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0 (main deck)
+     - 0 cells changed, 77 nets rerouted; 106.62 mW
+     - :doc:`route_100`
+   * - extra DRC rules on the release 1.3 south-pin GDS (rebuilt from 195058f)
+     - 195058f
+     - ``--only drc`` with every extra part: PASS in 6,213 s
+     - -
+     - -
+     - -
+     - -
+     - 0 in all nine parts
+     - -
+     - :doc:`drc_deck`

@@ -80,3 +80,24 @@ sinks on a clock    7,009       every
 
 Both limits hold, with less margin than release 1.3 (2.770 ns and
 0.535 ns). The spare flops of the 85 groups are among the sinks.
+
+Sign-off of both 2.0 revisions
+------------------------------
+
+``signoff run --record`` on the working build, at 4 threads each, side by
+side::
+
+    SIGNOFF PASS paua_tdn_100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL paua_tdn_100_eco (not signed off): 29 passed; failed: mutants; not applicable: rebuilt, levels, faults, record
+
+The base's setup slack is +0.118 ns (slow, ``func``; ``shift`` +1.271 ns)
+and its hold slack +0.048 ns (fast), with 106.57 mW on the workload and
+19.26 mW of clock network. The sign-off's own extraction reads 0.43 ns
+less than the route repair's, close to the 0.45 ns seen on release 1.1.
+The south-pin revision, made by ``eco/south_pins_metal.tcl`` unchanged,
+routed 77 nets and changed no cell (``frozen`` with ``base_layers``,
+``clock_tree`` and ``outline`` passes, ``eco_changed_cells`` 0). Its
+depth outputs keep +0.92 ns at the 6.2-ns budget (slow corner, the run's
+own parasitics). Its mutant check failed at 25 of 30 because its
+configuration named only the subframe-order bench besides the locked one,
+and the status bench that catches survivor 25 was then added to it.

@@ -33,52 +33,59 @@ Release 2.0 is a speed grade of the same block at 100 MHz (`pix_clk`
 release 1.2, and `make signoff` now builds it. Its RTL captures each
 history bank's output on the second edge after the read under a proved
 multicycle, and needs no added register stage (`runs/trial_100.rst`).
-Its spare groups, each with a spare flop, go in before the clock tree.
-The 2.0 base has been built through global routing, where 25 endpoints of
-the guided filter's gain products still fail (`runs/route_100.rst`). No
-2.0 database is routed or signed off yet, and no release run was made.
+Its spare groups, each with a spare flop, go in before the clock tree. In
+the working build, `signoff run --record` gave SIGNOFF PASS (29) on the
+2.0 base (setup +0.118 ns, hold +0.048 ns, 106.57 mW). The 2.0 south-pin
+revision, made in metal only with 0 cells changed, passed every check but
+mutants, because its configuration lacked the status bench; that is
+mended and its mutant check was run again (below). Release 2.0 is not
+declared: its release run from a clean clone has not been made.
 
 Release 1.3's release run was one `make signoff` from a clean clone of
 commit 899d138, in an empty build folder at 8 threads. It took 5 h 46 min,
 with a peak of 34.8 GB of summed resident memory (`runs/release13.rst`).
-The kit's extra DRC rules ran to a verdict in all nine parts on the
-release 1.3 base's GDS, with no marker (`runs/drc_deck.rst`). The spare
+The kit's extra DRC rules ran to a verdict in all nine parts on the GDS
+of both release 1.3 revisions, with no marker (`runs/drc_deck.rst`). The spare
 flops of release 1.3 reach only 1,048 um of the 250-um target, which is
 listed in `signoff/pending` after three attempts. The 2.0 spare stage puts
-a flop in every group and reaches 240 um on the trial.
+a flop in every group and reaches 243.8 um on the routed 2.0 base.
 
 ## Targets and results
 
 Release 1.3 figures come from the release run of commit 899d138
 (`runs/release13.rst`, `runs/signoff.csv`): `signoff run --record` on each
 revision and the project's own checks on the same databases. Release 2.0
-figures come from the working build of commit 5085c59 and are not sign-off
-figures: timing is read by `flow/timing_paths.tcl` on estimated wires,
-and power is the trial's estimate. Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV and 0.35 ns of setup uncertainty, in both
-modes; hold is at the fast corner. The spared base of release 1.3 and the
-earlier releases are in `doc/release.rst`.
+figures come from `signoff run --record` on the working build and the own
+checks on the same databases (`runs/route_100.rst`), not from a release
+run. That build ran the RTL and scripts of commit 7549dd4; its routing
+stages ran from commit 5085c59, and nothing that they read changed in
+between. Timing is at the slow corner (1.08 V, 125 C) with maximum RC, 5% OCV
+and 0.35 ns of setup uncertainty, in both modes; hold is at the fast
+corner with minimum RC. The spared base of release 1.3 and the earlier
+releases are in `doc/release.rst`.
 
 | target | specification | 1.3 base (87.5 MHz) | 1.3 south-pin | 2.0 base (100 MHz) | 2.0 south-pin |
 |---|---|---|---|---|---|
-| pixel clock | 87.5 MHz (11.428 ns); 2.0: 100 MHz (10.0 ns) | setup WNS +0.374 ns | setup WNS +0.374 ns | -0.763 ns at global route (25 endpoints, gain products) | not built |
-| hold | no violation, slow and fast corners | WNS +0.031 ns (fast) | WNS +0.031 ns (fast) | not judged yet | not built |
-| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass | taps 5.1 ns, depth 6.2 ns; `sdc`, `constrained` pass | in `constraints/paua_tdn_100.sdc` | in `constraints/paua_tdn_100_eco.sdc` |
-| clock insertion delay | at most 3.0 ns | 2.770 ns (`make clock-report`, extracted) | 2.770 ns | 2.701 ns before routing (spare stage trial) | not built |
-| clock skew | at most 0.6 ns | 0.535 ns | 0.535 ns | 0.358 ns before routing (spare stage trial) | not built |
-| clock slew | 150 ps at typical | 133.1 ps | 133.1 ps | not judged yet | not built |
-| throughput, latency | 1 pixel per clock; h line periods + 40 clocks | 1.0; 10 clocks of margin (bench) | the same | 1.0; 10 clocks of margin (bench at 10 ns) | the same RTL |
-| power | 95 mW at 87.5 MHz; 108.5 mW at 100 MHz, typical, workload | 90.69 mW | 90.74 mW | about 104.5 mW (trial, estimate) | not built |
-| clock network power | 20 mW; 22.8 mW at 100 MHz | 15.98 mW | 15.98 mW | about 18.3 mW (scaled estimate) | not built |
-| static IR drop | within 3% per rail | 0.075% worst rail | 0.075% | not judged yet | not built |
-| outline, pin edges | about 3:2 at 54%; taps west, depth east (ECO: east half of south edge), ring north | as in 1.1, 57.0% final | depth pins on the south edge | as in 1.1, 57% placed | not built |
-| routing, antennas, DRC, LVS | clean, no waiver | 0, 0, main deck 0 markers, LVS passes | the same | no overflow at global route | not built |
-| spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,861 (2.72%); logic kinds within 243 um, flops 1,048 um (open) | 36 corridor buffers used | 85 groups, every one with a flop, and 36 corridor buffers (1,826 cells); reach not judged on the base yet | not built |
-| ECO size, clock tree | 0 cells changed in metal only, clock tree kept | 0 (`frozen` with `base_layers`) | 0 | - | not built |
-| equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass (patched RTL) | the same | not judged yet | not built |
-| size | 64,000 logic cells; 96,000 synthesized | 45,375 logic cells | the same | 89,885 synthesized (trial) | the same |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% (both benches) | the same | 86.7%, 85% with three benches; locked bench alone 83.3% (release bar missed) | the same RTL |
-| coverage | 90% of lines and branches | 100%, 99.1% | the same | 100%, 99.1% | the same RTL |
+| pixel clock | 87.5 MHz (11.428 ns); 2.0: 100 MHz (10.0 ns) | setup WNS +0.374 ns | setup WNS +0.374 ns | setup WNS +0.118 ns | setup WNS +0.118 ns |
+| hold | no violation, slow and fast corners | WNS +0.031 ns (fast) | WNS +0.031 ns (fast) | WNS +0.048 ns (fast) | WNS +0.048 ns (fast) |
+| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass | taps 5.1 ns, depth 6.2 ns; `sdc`, `constrained` pass | in the SDC; `sdc`, `constrained` pass; port-register skew 0.119 ns | taps 5.1 ns, depth 6.2 ns (depth slack +0.92 ns); `sdc`, `constrained` pass |
+| clock insertion delay | at most 3.0 ns | 2.770 ns (`make clock-report`, extracted) | 2.770 ns | 2.915 ns | 2.915 ns |
+| clock skew | at most 0.6 ns | 0.535 ns | 0.535 ns | 0.557 ns | 0.557 ns |
+| clock slew | 150 ps at typical | 133.1 ps | 133.1 ps | 116.4 ps | 116.4 ps |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | met | met | met | met |
+| throughput, latency | 1 pixel per clock; h line periods + 40 clocks | 1.0; 10 clocks of margin (bench) | the same | 1.0; 10 clocks of margin (bench at 10 ns) | the same |
+| power | 95 mW at 87.5 MHz; 108.5 mW at 100 MHz; typical, workload | 90.69 mW | 90.74 mW | 106.57 mW | 106.62 mW |
+| clock network power | 20 mW; 22.8 mW at 100 MHz | 15.98 mW | 15.98 mW | 19.26 mW | 19.26 mW |
+| static IR drop | within 3% per rail | 0.075% worst rail | 0.075% | 0.090% | 0.090% |
+| outline, pin edges | about 3:2 at 54%; taps west, depth east (ECO: east half of south edge), ring north | as in 1.1, 57.0% final | depth pins on the south edge | as in 1.1, 57.4% final | depth pins on the south edge (`--eco` check) |
+| routing, antennas, DRC, LVS | clean, no waiver | 0, 0, main deck 0 markers, LVS passes; extra rules 0 | the same; extra rules 0 | 0, 0, main deck 0 markers, LVS passes | the same |
+| spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,861 (2.72%); logic kinds within 243 um, flops 1,048 um (open) | 36 corridor buffers used | 1,826 with 345 ties (2.44%); every kind, flops included, within 243.8 um | 36 corridor buffers used |
+| ECO size, clock tree | 0 cells changed in metal only, clock tree kept | 0 (`frozen` with `base_layers`) | 0 | - | 0 (`frozen` with `base_layers`, `clock_tree`, `outline`; 77 nets rerouted) |
+| equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass (patched RTL) | the same | `rtl`, `equiv` pass (2.0 RTL) | the same |
+| size | 64,000 logic cells; 96,000 synthesized | 45,375 logic cells | the same | 45,456 logic cells; 90,524 synthesized | the same |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% (both benches) | the same | 86.7%, 85% (three benches); the locked bench alone 83.3% (release bar missed) | 83.3% without the status bench (failed); run again with it |
+| coverage | 90% of lines and branches | 100%, 99.1% | the same | 100%, 99.1% | the same |
+| verdict | SIGNOFF PASS | PASS (29), `--release` PASS (30) | PASS (29), `--release` PASS (30) | PASS (29), working build | FAIL on mutants only, working build |
 
 ## What is closed and what is open
 
@@ -147,17 +154,20 @@ Closed:
   R24.
 
 Open:
-- release 2.0: the base is built through global routing only. Its gain
-  products miss 0.763 ns there (`runs/route_100.rst`), and a restructured
-  gain product in the RTL is the next step. Routing, the 2.0 sign-off
-  runs, the metal-only south-pin revision, the own checks on both 2.0
-  netlists, the extra DRC parts on the 2.0 GDS, the layout picture of the
-  routed 2.0 base and the release run are all still to come;
+- release 2.0 is not declared. No release run (one `make signoff` from a
+  clean clone beside the checkout) has been made, and `--release` has not
+  been run on either 2.0 revision. The south-pin revision's sign-off
+  failed on mutants alone (25 of 30), because its configuration did not
+  yet name the status bench; its coverage and mutants were run again with
+  it. The kit's extra DRC rules were started on both 2.0 GDS files and
+  had not finished when these figures were written (`runs/drc_deck.rst`);
 - at a release only the locked bench counts for mutants, and on the 2.0
   RTL it catches 25 of 30 (83.3%, bar 85%). The new survivor inverts a
   history bank's capture-gate enable, which a zero-delay simulation cannot
   tell apart (`doc/verification.rst`, release 2.0), so `--release` will
   fail on it;
+- the 2.0 clock tree meets its limits with less margin than 1.3
+  (insertion 2.915 ns of 3.0, skew 0.557 ns of 0.6);
 - no committed case reaches the 2.0 guard against reading a bank in the
   clock after its own read; a scratch case did;
 - the subframe-order bench keeps its fixed 11.428-ns period, so it runs
@@ -165,21 +175,22 @@ Open:
 - release 1.3's release run (`runs/release13.rst`): the own checks
   after the spare report did not run, because of a Makefile bug that is
   now fixed. They were run by hand on the run's databases and all passed.
-- the spare flops reach 1,048 um of the 250-um target. A spare flop must
+- release 1.3's spare flops reach 1,048 um of the 250-um target. A spare flop must
   hang on an early ungated `pix_clk` leaf with a free slot, and no clock
   net of the base at all, gated or not, comes within 494.5 um of the
   repeaters in the east of the channel (`make flop-reach-bound`;
-  `signoff/pending`, `runs/spare_cells.rst`);
+  `signoff/pending`, `runs/spare_cells.rst`). The 2.0 base meets the
+  target (243.8 um), since its spare flops were in the tree from the start;
+- the hand-off views of release 2.0 (`make views-100 views-eco-100`) were built from the working build, not by a release run;
 - the hand-off views of release 1.3 (`make views`) were built from the
   working build's databases, which equal the release run's. The release
   run itself did not build them;
-- CI takes 32 minutes at 8 threads, over the 20-minute aim (see below);
+- CI takes 22 minutes at 8 threads, over the 20-minute aim (see below);
 - DRC: the sign-off configurations leave the kit's extra rules out
   (`extra_rules = false`), as the command's release bars do for a block
   of over 10,000 cells. Apart from the sign-off, all nine parts of the
-  extra rules ran on the release 1.3 base's GDS with no marker. The
-  south-pin revision's own metal was not checked by the extra metal part,
-  and the extra rules were never run on a release 1.2 GDS
+  extra rules ran on the GDS of both release 1.3 revisions with no
+  marker, and the extra rules were never run on a release 1.2 GDS
   (`runs/drc_deck.rst`). The kit's SRAM macros are black boxes to the
   deck. No sign-off run checks layer density (`decks.density` is not
   set), and the block has no density fill (`doc/integration.rst`);
