@@ -21,7 +21,8 @@ south-pin, release 2.0      ``signoff/paua_tdn_100_eco.toml``      2.0 base, met
 ``signoff run --record`` gave SIGNOFF PASS (29) on the 2.0 base. The
 south-pin revision, made in metal only with 0 cells changed, passed every
 check but ``mutants``, because its configuration did not yet name the
-status bench, and its coverage and mutants were run again with it. No
+status bench. With it added, ``--only coverage,mutants`` passed (26 of
+30, 17 of 20). No single run of every check has yet passed on it. No
 release run from a clean clone has been made, and ``--release`` has not
 been run.
 

@@ -101,3 +101,10 @@ depth outputs keep +0.92 ns at the 6.2-ns budget (slow corner, the run's
 own parasitics). Its mutant check failed at 25 of 30 because its
 configuration named only the subframe-order bench besides the locked one,
 and the status bench that catches survivor 25 was then added to it.
+
+With the status bench in its configuration, ``signoff run
+signoff/paua_tdn_100_eco.toml --only coverage,mutants`` passed (coverage
+100% and 99.1%, mutants 26 of 30 and 17 of 20; the locked bench alone
+83.3% and 70%). The full run of the south-pin revision was not repeated.
+The hand-off views of both revisions were written from these databases
+(``make views-100 views-eco-100``).

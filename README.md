@@ -37,8 +37,9 @@ Its spare groups, each with a spare flop, go in before the clock tree. In
 the working build, `signoff run --record` gave SIGNOFF PASS (29) on the
 2.0 base (setup +0.118 ns, hold +0.048 ns, 106.57 mW). The 2.0 south-pin
 revision, made in metal only with 0 cells changed, passed every check but
-mutants, because its configuration lacked the status bench; that is
-mended and its mutant check was run again (below). Release 2.0 is not
+mutants, because its configuration lacked the status bench. With it
+added, `--only coverage,mutants` passed (26 of 30, 17 of 20), but no
+single run of every check has given it SIGNOFF PASS yet. Release 2.0 is not
 declared: its release run from a clean clone has not been made.
 
 Release 1.3's release run was one `make signoff` from a clean clone of
@@ -83,9 +84,9 @@ releases are in `doc/release.rst`.
 | ECO size, clock tree | 0 cells changed in metal only, clock tree kept | 0 (`frozen` with `base_layers`) | 0 | - | 0 (`frozen` with `base_layers`, `clock_tree`, `outline`; 77 nets rerouted) |
 | equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass (patched RTL) | the same | `rtl`, `equiv` pass (2.0 RTL) | the same |
 | size | 64,000 logic cells; 96,000 synthesized | 45,375 logic cells | the same | 45,456 logic cells; 90,524 synthesized | the same |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% (both benches) | the same | 86.7%, 85% (three benches); the locked bench alone 83.3% (release bar missed) | 83.3% without the status bench (failed); run again with it |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% (both benches) | the same | 86.7%, 85% (three benches); the locked bench alone 83.3% (release bar missed) | 83.3% without the status bench (failed); 86.7%, 85% with it (`--only coverage,mutants`) |
 | coverage | 90% of lines and branches | 100%, 99.1% | the same | 100%, 99.1% | the same |
-| verdict | SIGNOFF PASS | PASS (29), `--release` PASS (30) | PASS (29), `--release` PASS (30) | PASS (29), working build | FAIL on mutants only, working build |
+| verdict | SIGNOFF PASS | PASS (29), `--release` PASS (30) | PASS (29), `--release` PASS (30) | PASS (29), working build | FAIL on mutants only, working build; mutants then pass with the status bench |
 
 ## What is closed and what is open
 
@@ -158,8 +159,8 @@ Open:
   clean clone beside the checkout) has been made, and `--release` has not
   been run on either 2.0 revision. The south-pin revision's sign-off
   failed on mutants alone (25 of 30), because its configuration did not
-  yet name the status bench; its coverage and mutants were run again with
-  it. The kit's extra DRC rules were started on both 2.0 GDS files and
+  yet name the status bench; with it, coverage and mutants passed in a
+  run of their own. The kit's extra DRC rules were started on both 2.0 GDS files and
   had not finished when these figures were written (`runs/drc_deck.rst`);
 - at a release only the locked bench counts for mutants, and on the 2.0
   RTL it catches 25 of 30 (83.3%, bar 85%). The new survivor inverts a
@@ -181,7 +182,7 @@ Open:
   repeaters in the east of the channel (`make flop-reach-bound`;
   `signoff/pending`, `runs/spare_cells.rst`). The 2.0 base meets the
   target (243.8 um), since its spare flops were in the tree from the start;
-- the hand-off views of release 2.0 (`make views-100 views-eco-100`) were built from the working build, not by a release run;
+- the hand-off views of release 2.0 (`make views-100 views-eco-100`) were built from the working build's databases, not by a release run;
 - the hand-off views of release 1.3 (`make views`) were built from the
   working build's databases, which equal the release run's. The release
   run itself did not build them;
