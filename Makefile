@@ -683,8 +683,8 @@ $(ECO_RESULTS100)/6_final.gds: $(ECO_RESULTS100)/6_1_fill.odb
 
 # the project's own checks on both 2.0 revisions; each is a target of its own, so that under -k one
 # that fails does not stop the others
-CHECKS100 = spare-report-100 clock-100 clock-eco-100 scan-100 order-100 order-eco-100 xcheck-100 \
-  floorplan-100 floorplan-eco-100 history-assertion
+CHECKS100 = spare-report-100 spare-pool-100 clock-100 clock-eco-100 scan-100 order-100 scan-eco-100 \
+  order-eco-100 xcheck-100 floorplan-100 floorplan-eco-100 history-assertion
 .PHONY: checks-100 $(CHECKS100)
 
 checks-100: $(ECO_RESULTS100)/6_final.gds
@@ -693,6 +693,10 @@ checks-100: $(ECO_RESULTS100)/6_final.gds
 spare-report-100:
 	openroad -python -exit -no_splash tests/spare_report.py $(RESULTS100)/6_final.odb
 	openroad -python -exit -no_splash tests/spare_report.py --self-test $(RESULTS100)/6_final.odb
+
+# the south-pin revision uses no spare cell and changes none (the 1.3 pool check)
+spare-pool-100:
+	openroad -python -exit -no_splash tests/spare_report.py --pool --base $(RESULTS100)/6_final.odb $(ECO_RESULTS100)/6_final.odb
 
 clock-100:
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS100)/6_final.odb CLOCK_TEXT=build/clock/report_100.txt \
@@ -709,7 +713,10 @@ scan-100:
 order-100: scan-100
 	$(MAKE) --no-print-directory order-bench-netlist ORDER_ODB=$(RESULTS100)/6_final.odb
 
-order-eco-100: order-100
+scan-eco-100: order-100
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS100)/6_final.odb
+
+order-eco-100: scan-eco-100
 	$(MAKE) --no-print-directory order-bench-netlist ORDER_ODB=$(ECO_RESULTS100)/6_final.odb
 
 floorplan-100:
