@@ -166,7 +166,11 @@ Configuration registers (0x01 to 0x09) take effect at the first frame mark
 after their transfer to the pixel domain has completed. All of them change
 together: a frame runs entirely on the old set or entirely on the new one.
 ``STATUS`` and ``APPLIED_EPS`` are copies sent from the pixel domain, and
-read 0 until the first status transfer after a ring-domain reset.
+read 0 until the first status transfer after a ring-domain reset. A change
+of either at a frame mark, with no status transfer under way, is readable
+from the sixth rising edge of ``ring_clk`` after the ``pix_clk`` edge that
+samples the mark: a read whose byte 2 is sampled on that edge or later
+returns the new value.
 
 Resets
 ------

@@ -219,16 +219,18 @@ Release 2.0
 
 The model, the locked testbench and the subframe-order bench are those of
 release 1.2 and run unchanged on the 2.0 RTL (``design_100.json``). The
-locked cases carry 3.5 pixel clocks per 40-ns ring cycle, and the
-sign-off command runs a bench at the first clock's period, so the 2.0
+locked cases carry 3.5 pixel clocks per 40-ns ring cycle, and the sign-off
+command runs a bench at the first clock's period, so the 2.0
 configurations run their own case set (``tests/cases/NAME_100``), made by
 ``tests/gen_cases.py --period-ns 10`` with the ring ratio as the only new
-input. ``make cases-check`` regenerates both sets into ``build/cases`` and
-compares all 180 files by sha256 with the committed ones, and fails on a
-changed, missing or extra file. The subframe-order bench fixes its period
-at 11.428 ns and so keeps the 87.5-MHz ratio on the 2.0 RTL. That ratio is
-legal, because the ring clock is asynchronous, but the bench does not run
-the 2.0 RTL at 10 ns.
+input. The 2.0 set also holds a case of its own, ``status_latency_100``
+(below), which the generator makes only for a period other than 11.428 ns,
+so the 87.5-MHz set stays as locked. ``make cases-check`` regenerates both
+sets into ``build/cases`` and compares all 189 files by sha256 with the
+committed ones, and fails on a changed, missing or extra file. The
+subframe-order bench fixes its period at 11.428 ns and so keeps the
+87.5-MHz ratio on the 2.0 RTL. That ratio is legal, because the ring clock
+is asynchronous, but the bench does not run the 2.0 RTL at 10 ns.
 
 The ``registers`` case writes eps last and then waits for the shadow
 transfer before its frame mark. Its margin from the ring edge that takes
@@ -356,6 +358,71 @@ modules now passes and its row in ``signoff/pending`` is removed. The
 locked bench alone still catches 83.3% and 70%, and only it counts at a
 release.
 
+Only the locked bench counts at a release, so the 2.0 set checks the same
+bound in a case of its own, ``status_latency_100``. It writes ``EPS``
+twelve times and lets each transfer complete before the frame mark of a
+two-line frame applies the value. For each change the ring program reads
+``APPLIED_EPS`` with byte 2 sampled on the sixth ring edge after the mark,
+and the new value is the only one accepted. A read before each mark and
+one after the last change are checked against the model as in every other
+case. Each mark also counts a subframe, and the second sets the sticky
+format error for the cut frame before it, on the same pixel clock as eps,
+so each mark starts exactly one transfer.
+
+The generator places these reads from the bench's clocks, not from the
+ring ratio. The taps of step ``s`` are driven on falling ``pix_clk`` edge
+``s + 1``, so the mark is sampled at ``(s + 1.5) P``. The ring clock rises
+first at 23.001 ns and then every 40 ns, and the bench changes ring inputs
+on falling edges. Byte 0 of the read is therefore driven after edge 3 and
+sampled on edge 4, and byte 2 is sampled on edge 6, when the ring program
+leaves its wait on the falling edge after edge 2. Each mark comes 0 to 7
+pixel clocks after the first pixel edge that follows a ring edge, so at
+10 ns the marks are sampled 1.999, 11.999, 21.999 and 31.999 ns after a
+ring edge, three times each. The generator stops when the model's status
+changes in the 300 clocks before a mark, when the model's value after the
+mark is not the written one, when the ring program may still be busy at
+the wait, or when an edge of one clock meets an edge of the other. Each of
+these stops was seen once on a scratch input made to trip it, and
+``tests/check_cases.py`` failed on a copy of the committed sets without
+``status_latency_100`` and with a ``status_latency`` folder beside the
+87.5-MHz cases.
+
+A scratch run with a probe bound into the bench showed every read taking
+byte 2 on edge 6 after its mark, at the time that the generator computes,
+and the ring copy of ``APPLIED_EPS`` changing on edge 3 or 4. On a copy of
+the RTL with mutant 25 the case fails on 7 of the 12 changes, first with::
+
+    error: 11123.0 ns: status byte 00 (high) matches no expectation, first 0100 mask ffff, segment 0
+
+The sign-off command's own run of mutant 25 stops on the same line.
+
+From ``signoff run signoff/paua_tdn_100.toml`` with ``--only
+lock,design,bench`` (18 s at ``-j 2``) and with ``--only coverage,mutants``
+(10 minutes at ``-j 3``) on the 2.0 RTL with this case, and from the same
+configuration without its ``[[extra_bench]]`` tables, ``--only mutants``
+(9 minutes), which is the view of a release:
+
+=================================  ===========  ============  ==========
+item                               all benches  locked bench  bar
+=================================  ===========  ============  ==========
+locked bench, 11 runs at 10 ns     pass         pass          every run
+line coverage                      100%         100%          90%
+branch coverage                    99.1%        99.1%         90%
+mutants over all modules           26 of 30     26 of 30      26 of 30
+mutants in control logic           17 of 20     15 of 20      14 of 20
+=================================  ===========  ============  ==========
+
+Both runs drew the same mutants. ``status_latency_100`` catches mutant 25
+and mutant 92, and the draw over all modules now passes on the locked
+bench alone. The survivors over all modules are 3, 7 and 8 (registers
+without their reset) and 11 (bank 3's capture clock gate), as above. In
+control logic 103 (the configuration sender ignoring the synchronized
+acknowledge), 106 (the temporal unit's result valid without its reset) and
+109 (the leading-zero constant) survive both runs, and 100 and 101 (the
+timer line's ``timer_active`` and ``abort``) survive on the locked bench
+alone, since only the subframe-order bench reaches them. The new run takes
+0.1 s of the locked bench's 8.2 s of simulation.
+
 The 2.0 RTL gives the same output as the patched RTL on every project
 run, word for word. It differs only in a timer line that the next
 subframe's line 1 cuts short, where release 1.2 gave the cut line's last
@@ -384,7 +451,12 @@ committed test:
   as the time of one transfer. Its frame-mark bound assumes that eps and
   the subframe count change on the same pixel clock, and a design that
   changes them a clock apart would send two transfers and could fail
-  ``frame_marks`` within the specification.
+  ``frame_marks`` within the specification. ``status_latency_100`` rests
+  on the same assumption, and also on the format error being set on that
+  clock.
+* ``status_latency_100`` exists at 10 ns only, where the two clocks meet in
+  four phases. The 87.5-MHz set is locked and has no case for the bound, so
+  at 11.428 ns only the status bench checks it.
 * No bench resets the ring domain during a status transfer, and the
   accepted-subframe count is checked only after one complete subframe.
 * The argument that only flagged words meet the guard holds at 3x3 and for

@@ -11,7 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tests"))
 
-from gen_cases import CASES, PIX_PERIOD_NS, grade_suffix  # noqa: E402
+from gen_cases import PIX_PERIOD_NS, case_names, grade_suffix  # noqa: E402
 
 # the 87.5 MHz set and the 100 MHz set
 PERIODS = (PIX_PERIOD_NS, 10.0)
@@ -119,7 +119,7 @@ def main():
     sets = {period: os.path.join(arguments.out, f"{period:g}ns") for period in PERIODS}
     for out in sets.values():
         shutil.rmtree(out, ignore_errors=True)
-    jobs = [(period, name, out) for period, out in sets.items() for name in CASES]
+    jobs = [(period, name, out) for period, out in sets.items() for name in case_names(period)]
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         for period, name, result in pool.map(lambda job: generate(*job), jobs):
             if result.returncode != 0:
@@ -140,7 +140,7 @@ def main():
     expected = set(OTHER_FOLDERS)
     compared = 0
     for period, out in sets.items():
-        for name in CASES:
+        for name in case_names(period):
             folder = name + grade_suffix(period)
             expected.add(folder)
             found, count = compare(os.path.join(out, folder), os.path.join(arguments.committed, folder))
@@ -158,7 +158,7 @@ def main():
     for problem in problems:
         print(f"error: {problem}")
     skipped = ", ".join(f"{folder}/ ({generator})" for folder, generator in OTHER_FOLDERS.items())
-    print(f"{compared} files in {len(sets) * len(CASES)} folders compared in {time.monotonic() - started:.1f} s; "
+    print(f"{compared} files in {len(jobs)} folders compared in {time.monotonic() - started:.1f} s; "
           f"not compared: {skipped}")
     print("CASES CHECK FAIL" if problems else "CASES CHECK PASS")
     return 1 if problems else 0

@@ -25,6 +25,13 @@ RING_PERIOD_NS = 40.0
 # pixel clock of the 87.5 MHz grade; --period-ns gives another grade's ratio
 PIX_PERIOD_NS = 11.428
 STEPS_PER_RING_CYCLE = RING_PERIOD_NS / PIX_PERIOD_NS
+BENCH_PERIOD_NS = PIX_PERIOD_NS
+
+# the bench starts both clocks low and holds the ring clock 3.001 ns before its first half period
+RING_PHASE_PS = 3001
+
+# a status change at a frame mark is readable in the data byte sampled on this ring edge after the mark
+STATUS_EDGE = 6
 
 # a transfer across the crossing is done well within this many pixel clocks
 TRANSFER_STEPS = 400
@@ -38,6 +45,10 @@ CONFIG_EARLIEST = 10
 # frame-mark offsets from the start of an eps write, in pixel clocks
 SWEEP_FIRST = 0
 SWEEP_STEPS = 48
+
+# eps changes read at the bound, and the pixel clocks over which their marks move
+STATUS_CHANGES = 12
+STATUS_OFFSETS = 8
 
 # 0.03 m in depth codes, about 13 times the largest error of the noisy scene
 DEPTH_TOLERANCE = 66
@@ -115,6 +126,7 @@ class Case:
         self.subframe_expectations = []
         self.status_changes = []
         self.status_reads = []
+        self.bound_reads = []
         self.truth_map = None
         self.truth_subframes = set()
         self.truth_tolerance = 0
@@ -333,6 +345,20 @@ class Case:
         self._ring_cycles(4)
         self.ring_idle(1)
 
+    def ring_read_bound(self, address, value, mark):
+        # read at the bound after the frame mark on step mark, with value as the only answer
+        edges = mark_ring_edges(mark)
+        wait = edges["wait_step"]
+        if self.ring_time > wait - STEPS_PER_RING_CYCLE:
+            raise CaseError(f"{self.name}: ring program busy at {self.ring_time:.1f}, the bound read waits from {wait}")
+        self.ring.append((RING_EXPECT << 60) | (self.open_segment << 40) | (0xFFFF << 16) | value)
+        self._ring_at(wait)
+        self.ring.append((RING_READ << 60) | (NODE << 24) | (address << 16))
+        self._ring_cycles(4)
+        self.ring_idle(1)
+        self.bound_reads.append((mark, edges["data_step"], address, value))
+        return edges
+
     def ring_reset(self, cycles=6):
         self._ring_at(self.step)
         self.ring.append((RING_RESET << 60) | 0)
@@ -466,8 +492,24 @@ class Case:
             if near:
                 raise CaseError(f"{self.name}: status changes at {near[0]}, near the status read at {int(read)}")
 
+    def _check_bound_reads(self):
+        # the change at the mark must be the only one since the status was last quiet, and it must give the value
+        for mark, data_step, address, value in self.bound_reads:
+            earlier = [step for step, _ in self.status_changes[1:] if mark - STATUS_QUIET <= step < mark]
+            if earlier:
+                raise CaseError(f"{self.name}: status changes at {earlier[0]}, before the frame mark at {mark}")
+            at_mark = [values for step, values in self.status_changes if step <= mark][-1]
+            for register, applied_eps in at_mark:
+                found = applied_eps if address == APPLIED_EPS else register
+                if found != value:
+                    raise CaseError(f"{self.name}: model reads {found:04x} after the frame mark at {mark}, not {value:04x}")
+            for step, values in self.status_changes:
+                if mark < step <= data_step and any((a if address == APPLIED_EPS else r) != value for r, a in values):
+                    raise CaseError(f"{self.name}: status changes at {step}, before the bound read after {mark}")
+
     def build(self):
         self._check_status_reads()
+        self._check_bound_reads()
         self._check_subframe_expectations()
         self._check_truth()
         self.lines_of = {}
@@ -610,6 +652,35 @@ class Case:
             for note in self.notes:
                 handle.write(note + "\n")
         return {"steps": self.step, "lines": len(records), "words": len(words), "taps": len(self.taps)}
+
+
+def mark_ring_edges(mark):
+    # clock edges of the bench in picoseconds: its delays are whole picoseconds, the taps of step s are
+    # driven on falling pixel edge s + 1, and ring inputs change on falling ring edges
+    half = round(BENCH_PERIOD_NS * 500)
+    ring_half = round(RING_PERIOD_NS * 500)
+    first_ring = RING_PHASE_PS + ring_half
+    sampled = (2 * mark + 3) * half
+    if (sampled - first_ring) % (2 * ring_half) == 0:
+        raise CaseError(f"frame mark at {mark} sampled on a ring edge")
+    before = (sampled - first_ring) // (2 * ring_half)
+
+    def edge(number):
+        return first_ring + (before + number) * 2 * ring_half
+
+    # the read's first byte is sampled on edge STATUS_EDGE - 2 and driven on the falling edge before it,
+    # so the wait ends on the falling edge after edge STATUS_EDGE - 4
+    falling = edge(STATUS_EDGE - 4) + ring_half
+    if falling % (2 * half) == 0:
+        raise CaseError(f"falling ring edge at {falling} ps meets a falling pixel edge")
+    wait_step = falling // (2 * half)
+    if (falling - 2 * ring_half) // (2 * half) >= wait_step:
+        raise CaseError("a ring cycle shorter than a pixel clock")
+    return {
+        "phase_ps": sampled - edge(0),
+        "data_step": edge(STATUS_EDGE) // (2 * half),
+        "wait_step": wait_step,
+    }
 
 
 def write_hex(path, values, digits):
@@ -1217,6 +1288,38 @@ def case_flat_field():
     return case
 
 
+def case_status_latency():
+    case = Case("status_latency")
+    case.power_up()
+    taps = crossing_scene(29)[:2]
+    phases = []
+    for change in range(STATUS_CHANGES):
+        value = 0x0100 + 0x0010 * change
+        case.ring_write(0x04, value)
+        case.settle()
+        case.ring_read(APPLIED_EPS)
+
+        # each mark comes change % STATUS_OFFSETS pixel clocks after the first pixel edge past a ring
+        # edge, so the marks take every phase of the two clocks
+        earliest = int(case.ring_time) + 64
+        window = range(earliest, earliest + int(STEPS_PER_RING_CYCLE) + 1)
+        base = min(window, key=lambda step: mark_ring_edges(step)["phase_ps"])
+        mark = base + change % STATUS_OFFSETS
+        case.idle_until(mark)
+        case.subframe(taps, frame=True, lines=2)
+        edges = case.ring_read_bound(APPLIED_EPS, value, mark)
+        phases.append(edges["phase_ps"])
+        case.idle((HALF + 1) * PERIOD)
+    case.settle()
+    case.ring_read(APPLIED_EPS)
+    case.finish()
+    shown = ", ".join(f"{phase / 1000:.3f}" for phase in sorted(set(phases)))
+    case.notes.append(f"Eps written {STATUS_CHANGES} times, each applied at the frame mark of a two-line frame.")
+    case.notes.append(f"The read of APPLIED_EPS whose data byte is sampled on ring edge {STATUS_EDGE} after each mark")
+    case.notes.append(f"accepts the new value alone. The marks are sampled {shown} ns after a ring edge.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "pix_reset": case_pix_reset,
@@ -1229,6 +1332,15 @@ CASES = {
     "line_errors": case_line_errors,
     "contrast": case_contrast,
 }
+
+# cases of the other grades alone, since the 87.5 MHz set is locked
+GRADE_CASES = {
+    "status_latency": case_status_latency,
+}
+
+
+def case_names(period_ns):
+    return list(CASES) + (list(GRADE_CASES) if grade_suffix(period_ns) else [])
 
 
 def check_bank_ends(case):
@@ -1256,22 +1368,28 @@ def main():
     parser.add_argument("--period-ns", type=float, default=PIX_PERIOD_NS,
                         help="pixel clock period in ns; any other than 11.428 adds _MHZ to the case names")
     arguments = parser.parse_args()
-    names = arguments.cases or list(CASES)
-    global MEMORY_FILL, STEPS_PER_RING_CYCLE, COMMAND
+    available = case_names(arguments.period_ns)
+    names = arguments.cases or available
+    for name in names:
+        if name not in available:
+            parser.error(f"no case {name} at {arguments.period_ns:g} ns")
+    global MEMORY_FILL, STEPS_PER_RING_CYCLE, BENCH_PERIOD_NS, COMMAND
     STEPS_PER_RING_CYCLE = RING_PERIOD_NS / arguments.period_ns
+    BENCH_PERIOD_NS = arguments.period_ns
     suffix = grade_suffix(arguments.period_ns)
     if suffix:
         COMMAND = f"tests/gen_cases.py --period-ns {arguments.period_ns:g}"
+    makers = {**CASES, **GRADE_CASES}
     for name in names:
         MEMORY_FILL = None
-        case = CASES[name]()
+        case = makers[name]()
         case.build()
         if case.bank_ends:
             check_bank_ends(case)
 
         # no output may depend on the history contents from before reset
         MEMORY_FILL = 0xFFFFFFFF
-        other = CASES[name]()
+        other = makers[name]()
         other.build()
         if [line.get("alternatives") for line in other.line_records] != [line.get("alternatives") for line in case.line_records]:
             raise CaseError(f"{name}: output depends on the history contents from before reset")
