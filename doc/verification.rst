@@ -223,10 +223,11 @@ locked cases carry 3.5 pixel clocks per 40-ns ring cycle, and the sign-off
 command runs a bench at the first clock's period, so the 2.0
 configurations run their own case set (``tests/cases/NAME_100``), made by
 ``tests/gen_cases.py --period-ns 10`` with the ring ratio as the only new
-input. The 2.0 set also holds a case of its own, ``status_latency_100``
-(below), which the generator makes only for a period other than 11.428 ns,
-so the 87.5-MHz set stays as locked. ``make cases-check`` regenerates both
-sets into ``build/cases`` and compares all 189 files by sha256 with the
+input. The 2.0 set also holds two cases of its own, ``status_latency_100``
+and ``cut_timer_100`` (below), which the generator makes only for a period
+other than 11.428 ns, so the 87.5-MHz set stays as locked. ``make
+cases-check`` regenerates both sets into ``build/cases`` and compares all
+198 files by sha256 with the
 committed ones, and fails on a changed, missing or extra file. The
 subframe-order bench fixes its period at 11.428 ns and so keeps the
 87.5-MHz ratio on the 2.0 RTL. That ratio is legal, because the ring clock
@@ -256,11 +257,9 @@ edge``). ``rtl_100/temporal_unit.sv`` adds a third, that a word whose read
 was not issued is flagged. Every bench run carries them. ``make
 history-assertion`` applies ``tests/cases/mutants/history_read_twice.patch``
 (the bank reads on write clocks too) to a copy and runs the subframe-order
-bench, which must stop on the first assertion. No case of either bench
-reaches the guard against a second read, because the case generators do not
-build a timer line that the next subframe's line 1 cuts short. With the
-guard removed a scratch case of that kind fires the assertion, and the
-assertion is the test of the guard.
+bench, which must stop on the first assertion. The guard against a second
+read is reached by ``cut_timer_100`` alone (below), and the assertion is its
+test.
 
 From ``signoff run signoff/paua_tdn_100.toml --only
 lock,design,bench,coverage,mutants`` on the 2.0 RTL (``make bench-100``,
@@ -423,6 +422,57 @@ timer line's ``timer_active`` and ``abort``) survive on the locked bench
 alone, since only the subframe-order bench reaches them. The new run takes
 0.1 s of the locked bench's 8.2 s of simulation.
 
+Two history reads can be requested on consecutive clocks only when two
+even words leave on consecutive clocks, and within a line even words are
+two clocks apart. Two
+output lines must therefore meet without an idle clock, which happens when
+a later line ends a cut subframe's timer line (:doc:`spec`, pipeline and
+output order) on the clock after an even word. ``cut_timer_100`` builds
+that junction in bank 0:
+
+==========================  ===============================================
+step                        input
+==========================  ===============================================
+after the configuration     a frame of 2 lines, cut by ``B``'s mark ``M``
+                            after legal vertical blanking
+``M``                       ``B``'s line 0, 100 pixels (short line)
+``M + 109``                 ``B``'s line 1, after 9 blanking clocks; it ends
+                            the cut timer line (row 1) after 109 words
+``M + 139``                 pixel reset, at column 30 of ``B``'s line 1
+==========================  ===============================================
+
+The timer line's last word is column 108, so the read for ``B``'s first
+word of row 0 (address 0) follows the read of address 166 on the clock
+before, and the guard holds it back. Both words are flagged (a cut timer
+line, and a row from the short line 0 on). The reset comes at column
+``h + P`` of line 1, on the clock on which row 0's first word would leave,
+because the locked bench takes two output lines without an idle clock
+between them for an error (see the weaknesses below). The junction's two
+requests, the bank reads and captures, and both slots are all past before
+the reset, so the three assertions see the junction. All 109 words of the
+timer line leave and are compared, and the reset drops row 0.
+
+A scratch copy of the bench with a probe bound into the temporal unit
+counted one clock with ``repeat_read`` and ``history_request_valid`` high,
+at address 0 in bank 0, 9.5 clocks before the reset. On a scratch copy of
+``rtl_100/temporal_unit.sv`` with ``read_request`` tied to
+``history_request_valid`` the case stops on::
+
+    [16295000] %Error: history_bank.sv:104: Assertion failed in paua_tdn_tb.dut.u_temporal.gen_bank[0].u_bank: history bank read on consecutive clocks (bank 0)
+
+The same copy simulated with ``+verilator+noassert`` passes the case, as
+mutant runs would. The generator stops when the timer line would end on an
+odd word or outside bank 0, which a scratch run with 8 blanking clocks and
+one with a frame of 20 lines each showed. ``tests/check_cases.py`` failed
+on a copy of the committed sets without ``cut_timer_100``. The release 1.2
+RTL (``design_fix.json``) also passes the case at 10 ns.
+
+From ``signoff run signoff/paua_tdn_100.toml --only lock,design,bench``
+(23 s at ``-j 2``) on the 2.0 RTL with this case, all 12 runs of the locked
+bench pass. ``cut_timer_100`` simulates 3,430 clocks in 0.03 s. ``make
+history-assertion`` and ``tests/check_cases.py`` (198 files) pass as well.
+Coverage and mutants were not run again for this case.
+
 The 2.0 RTL gives the same output as the patched RTL on every project
 run, word for word. It differs only in a timer line that the next
 subframe's line 1 cuts short, where release 1.2 gave the cut line's last
@@ -444,9 +494,19 @@ committed test:
   the block is built at 3x3.
 * The crossings were simulated with random wire delays up to the
   one-period bound, but metastability was not modelled.
-* No committed case of the 2.0 RTL reaches the guard against a second read
-  of a bank, so its test is a scratch case only, and a mutant that removes
-  the guard would survive.
+* ``cut_timer_100`` reaches the guard against a second read of a bank
+  once, and only the read-spacing assertion catches its removal. Mutant
+  runs leave the assertions out, so a mutant that removes the guard still
+  survives on every bench. The two words at the junction never leave,
+  because the case resets the pixel domain before them.
+* The locked bench fails every input on which a later line or a later cut
+  ends a cut subframe's timer line and the next line's words are let
+  out. The specification and the model give the two lines on consecutive
+  clocks, and the bench stops on ``no idle clock between output lines``.
+  With the reset of ``cut_timer_100`` one clock later the 2.0 RTL fails so
+  (``no idle clock between output lines at step 1636``), with or without
+  the guard. The interface gives the outputs between lines, but it does
+  not state that an idle clock must separate two lines.
 * The status bench takes the configuration's approximate 20 ring clocks
   as the time of one transfer. Its frame-mark bound assumes that eps and
   the subframe count change on the same pixel clock, and a design that

@@ -50,6 +50,14 @@ SWEEP_STEPS = 48
 STATUS_CHANGES = 12
 STATUS_OFFSETS = 8
 
+# a frame cut after two lines, then a subframe whose line 0 is short
+CUT_LINES = 2
+CUT_FIRST_PIXELS = 100
+CUT_BLANKING = 9
+
+# P of the latency budget
+PIPELINE_DEPTH = 29
+
 # 0.03 m in depth codes, about 13 times the largest error of the noisy scene
 DEPTH_TOLERANCE = 66
 
@@ -177,9 +185,9 @@ class Case:
             self.events.remove(event)
 
     def line(self, taps, frame=False, subframe=False, mark=True, reset_at=None, reset_clocks=0, during_reset=None,
-             extra=0):
+             extra=0, pixels=COLUMNS):
         # extra pixels past column 223 repeat the line from its start
-        count = COLUMNS + extra
+        count = pixels + extra
         rows = [tuple(int(v) for v in taps[c % COLUMNS]) for c in range(count)]
         split = count if reset_at is None else reset_at
         self._line_command(rows[:split], frame, subframe, mark)
@@ -550,13 +558,21 @@ class Case:
             timer = self.cut_marks[index]
         return timer + (row + HALF - n) * period + HALF
 
+    def _ended_by_later_line(self, first, count):
+        # a later line from row h on ends a cut subframe's timer line on the clock that it starts
+        if first.timer_start is None or self.lines_of[first.subframe_index] == LINES:
+            return False
+        end = first.timer_start + count
+        return any(index > first.subframe_index and row >= HALF and start == end
+                   for (index, row), start in self.line_starts.items())
+
     def _line_record(self, words):
         first = words[0]
         index = first.subframe_index
         row = first.row
         count_lines = self.lines_of[index]
         count = len(words)
-        if count != COLUMNS and first.exact_length:
+        if count != COLUMNS and first.exact_length and not self._ended_by_later_line(first, count):
             raise CaseError(f"line ({index}, {row}) with {count} words")
         masks = {w.mask for w in words}
         if masks == {0xFFFFFFFF}:
@@ -1320,6 +1336,40 @@ def case_status_latency():
     return case
 
 
+def case_cut_timer():
+    case = Case("cut_timer")
+    case.power_up()
+    taps = still_scene(2, seed=31)
+
+    # A is cut after CUT_LINES lines, so its last row leaves on a timer line from B's mark
+    case.subframe(taps[0], frame=True, lines=CUT_LINES)
+    case.vblank()
+    mark = case.step
+
+    # B's short line 0 lets its line 1 end that timer line after an even word, so the read for
+    # row 0's first word follows a read of the same bank on the clock before
+    case.line(taps[1][0], subframe=True, pixels=CUT_FIRST_PIXELS)
+    case.idle(CUT_BLANKING)
+    words = case.step - mark
+    if words % 2 == 0 or (CUT_LINES - 1) * 112 + (words - 1) // 2 >= 2048:
+        raise CaseError(f"cut_timer: the timer line ends on column {words - 1}, not on an even word of bank 0")
+
+    # the reset comes on the clock on which row 0's first word would leave, because the bench takes
+    # two output lines without an idle clock between them for an error
+    reset_column = HALF + PIPELINE_DEPTH
+    case.line(taps[1][1], reset_at=reset_column, reset_clocks=40)
+    case.idle_until(case.config_ready + 2 * PERIOD)
+    case.finish()
+    case.notes.append(f"A frame of {CUT_LINES} lines is cut by the mark of a subframe B whose line 0 has "
+                      f"{CUT_FIRST_PIXELS} pixels and is")
+    case.notes.append(f"followed by {CUT_BLANKING} clocks of blanking, so that B's line 1 ends A's timer line "
+                      f"after {words} words and the")
+    case.notes.append("read for B's first word of row 0 meets the guard against a second read of bank 0. A pixel "
+                      "reset at")
+    case.notes.append(f"column {reset_column} of B's line 1 drops that word and every later one before they leave.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "pix_reset": case_pix_reset,
@@ -1336,6 +1386,7 @@ CASES = {
 # cases of the other grades alone, since the 87.5 MHz set is locked
 GRADE_CASES = {
     "status_latency": case_status_latency,
+    "cut_timer": case_cut_timer,
 }
 
 
