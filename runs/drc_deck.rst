@@ -181,3 +181,60 @@ extra5  452         0
 
 The same two notes stand: the kit's SRAM macros are black boxes, and
 density was not checked.
+
+
+Release 2.0
+-----------
+
+All nine extra parts ran on the GDS of the 2.0 base and of the 2.0
+south-pin revision, each in a run of its own with
+``signoff/paua_tdn_100_drc_extra.toml`` (the 2.0 base's configuration with
+``extra_rules = true`` and ``patience = 3``), ``--only drc`` and an output
+folder of its own::
+
+    signoff run signoff/paua_tdn_100_drc_extra.toml --only drc -j 4 --out build/signoff/drc_extra_100
+    signoff run signoff/paua_tdn_100_drc_extra.toml --only drc \
+      -D results=build/flow100/results/ihp-sg13g2/paua_tdn/ecometal -j 3 --out build/signoff/drc_extra_100_eco
+
+The whole deck ran on the south-pin revision, because the command has no
+way to run its metal part alone. Both runs started at 03:10 UTC on
+2026-12-24, beside the release run of :doc:`release20`, on the GDS files of
+the working build (RTL and scripts of commit 7549dd4, routing from
+5085c59). Each first held its GDS to the database and wrote
+``checked.gds`` (14 minutes), then ran the parts one thread each.
+
+======  ==================================================  ===========  ===========
+part    rules                                               2.0 base     2.0 south
+======  ==================================================  ===========  ===========
+wells   main deck, NWell and NBuLay tables                  550 s, 0     587 s, 0
+front   main deck, front-end tables (Activ to ThickGateOx)  525 s, 0     571 s, 0
+back    main deck, metal and via tables                     567 s, 0     533 s, 0
+extra0  NW, PWB, NBL, Act, AFil, TGO, Gat, GFil, pSD        5,337 s, 0   5,250 s, 0
+extra1  LU.a                                                725 s, 0     731 s, 0
+extra2  LU.d                                                884 s, 0     945 s, 0
+extra3  LU.d1                                               927 s, 0     889 s, 0
+extra4  LU.c, LU.c1                                         6,751 s, 0   6,018 s, 0
+extra5  Metal1 to Metal5 .c, .c1 and .d, fill, via, slot    591 s, 0     538 s, 0
+======  ==================================================  ===========  ===========
+
+Every part of both runs ran to a verdict with no marker. The metal part's
+log reads ``Number of DRC errors for maximum rule set: 0`` on both GDS
+files. The command printed::
+
+    PASS  drc          3 of 3 items passed, 7568 s     (2.0 base, 2 h 06 min)
+    PASS  drc          3 of 3 items passed, 6821 s     (2.0 south-pin, 1 h 54 min)
+
+with the same two notes as above (the kit's SRAM macros are black boxes,
+density was not checked) and ``SIGNOFF PARTIAL``, since only ``drc`` was
+asked for. Each run's largest process held 6.5 GB.
+
+The release run of :doc:`release20` built both GDS files again from a
+clean clone, and ``tests/gds_same.py`` finds each equal to the one checked
+here, record for record, apart from the time stamps::
+
+    gds_same: 10044570 records equal, time stamps aside     (2.0 base)
+    gds_same: 10046279 records equal, time stamps aside     (2.0 south-pin)
+
+Its self-test reports a copy with one changed coordinate as different.
+The verdicts therefore hold for the release run's GDS of both 2.0
+revisions.
