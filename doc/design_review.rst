@@ -438,7 +438,9 @@ speed (``runs/trial_100.rst``).
        gain a stage, and HISTORY_LEAD stays at 6. The assertion is off in
        reset and with ``test_enable``.
      - The assertion in every bench run, seen firing on a mutated RTL
-       (``make history-assertion``); the subframe-order bench's cut runs;
+       (``make history-assertion``); the 2.0 case ``cut_timer_100``, in
+       which the guard holds back one read; the subframe-order bench's cut
+       runs;
        the multicycle in ``constraints/paua_tdn_100.sdc``
    * - R23
      - Spare flops present when ``flow/scan_stitch.tcl`` runs are chained,
