@@ -17,14 +17,18 @@ base, release 2.0           ``signoff/paua_tdn_100.toml``          synthesis    
 south-pin, release 2.0      ``signoff/paua_tdn_100_eco.toml``      2.0 base, metal only       10.0 ns
 ==========================  =====================================  =========================  ========
 
-**Release 2.0 is in progress and not declared.** In the working build,
-``signoff run --record`` gave SIGNOFF PASS (29) on the 2.0 base. The
-south-pin revision, made in metal only with 0 cells changed, passed every
-check but ``mutants``, because its configuration did not yet name the
-status bench. With it added, ``--only coverage,mutants`` passed (26 of
-30, 17 of 20). No single run of every check has yet passed on it. No
-release run from a clean clone has been made, and ``--release`` has not
-been run.
+**Release 2.0 is released.** Its release run was one ``make signoff``
+from a clean clone beside the checkout (commit 006639d, fast-forwarded to
+615cb98 before any sign-off run; the two commits add bench cases and touch
+no flow input), in an empty build folder at 8 threads
+(``runs/release20.rst``). It built the 2.0 base from synthesis and the
+south-pin revision on it in metal only, and gave SIGNOFF PASS on both with
+``signoff run --record`` and ``lock`` judged, with every own check
+passing. It took 3 h 13 min. ``signoff run --release`` then gave SIGNOFF
+PASS on both revisions (30 checks on the base, 31 on the south-pin
+revision). The figures below come from the release run.
+Its GDS files equal those of the working build, record for record, time
+stamps aside.
 
 ====================================  ============  ============  ========
 figure                                2.0 base      2.0 south     limit
@@ -43,10 +47,21 @@ synthesized cells                     90,524        the same      96,000
 
 The clock figures come from ``make clock-100`` and the depth slack from
 the sign-off run's own extracted parasitics of the south-pin revision.
-The own checks passed on the 2.0 base (spare report, clock report, scan
-shift through all nine chains with the 85 spare flops skipped, floorplan
-check, the subframe-order bench on its gate netlist) and on the south-pin
-revision (clock report, ECO floorplan check, subframe-order bench).
+The own checks passed on both revisions: the spare report with its
+self-test and the spare pool check, the clock report, scan shift through
+all nine chains with the 85 spare flops skipped, the four-state check,
+the floorplan and ECO checks with their self-tests, the subframe-order
+bench on both gate netlists (12 of 12 each) and the history assertion on
+its mutated RTL. The kit's extra DRC rules gave no marker in any of their
+nine parts on either GDS (``runs/drc_deck.rst``).
+
+At a release only the locked bench counts for mutants. With the 12 runs of
+the 2.0 case set it catches 26 of 30 over all modules and 15 of 20 in
+control logic, against bars of 26 and 14. Two of its cases were made for
+2.0: ``status_latency_100`` reads the applied eps at the status bound after
+each frame mark, and catches the resend mutant that only the status bench
+caught before. ``cut_timer_100`` reaches the guard against a second read of
+a bank.
 
 The changes from release 1.2:
 

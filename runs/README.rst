@@ -579,3 +579,33 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 in all nine parts
      - -
      - :doc:`drc_deck`
+   * - extra DRC rules on both 2.0 GDS files (working build, equal to the release run's)
+     - 7549dd4 (routing 5085c59)
+     - ``--only drc`` with every extra part: PASS in 7,568 s (base) and 6,821 s (south-pin)
+     - -
+     - -
+     - -
+     - -
+     - 0 in all nine parts, both GDS files
+     - -
+     - :doc:`drc_deck`
+   * - release run of release 2.0 (``make signoff`` in a clean clone beside the checkout)
+     - 006639d, fast-forwarded to 615cb98 (bench cases only)
+     - both 2.0 revisions to GDS; SIGNOFF PASS (29 and 30), every own check passes; 3 h 13 min, 18.3 GB summed
+     - +0.118 (max RC), shift +1.271
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0 (main deck)
+     - 106.57 and 106.62 mW, clock 19.26 mW; insertion 2.915 ns, skew 0.557 ns; 0 cells changed in metal, 77 nets
+     - :doc:`release20`
+   * - ``signoff run --release`` on both 2.0 revisions (release run's databases)
+     - 615cb98
+     - SIGNOFF PASS (30 and 31)
+     - +0.118
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0 (main deck)
+     - mutants with the locked bench alone 26 of 30, 15 of 20
+     - :doc:`release20`

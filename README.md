@@ -7,63 +7,59 @@ with a guided filter, takes the phase, blends it with per-pixel history
 held in ten SRAM banks, unwraps the two modulation frequencies into depth
 and streams 32-bit depth words out with a fixed latency. Registers sit on
 the chip's 8-bit register ring. The block is one flat level, `paua_tdn`,
-on IHP SG13G2 at 87.5 MHz with 16 SRAM macros.
+on IHP SG13G2 with 16 SRAM macros, in two speed grades: 87.5 MHz
+(release 1.3) and 100 MHz (release 2.0).
 
-![layout](doc/images/routed_metal.png)
+![layout](doc/images/spares_100.png)
 
-*Release 1.3 base without its wires: history banks on the north and south
-edges, raw-row macros under the north lane, the column-statistics pairs at
-the west end of the channel, and the 89 spare groups (green) on their
-lattice over the channel and the bank lanes, with the 36 corridor buffers
-at the east end of the south bank row. The spare cells that the timer
-change uses are yellow (`doc/images/spare_cells_used.png` shows them close
-up).*
+*Release 2.0 base without its standard cells and wires: history banks on
+the north and south edges, raw-row macros under the north lane, the
+column-statistics pairs at the west end of the channel, and the 85 spare
+groups (yellow), each with a spare flop, on their lattice over the channel
+and the bank lanes, with the 36 corridor buffers at the east end of the
+south bank row. `doc/images/routed_100.png` shows the standard cells as
+well.*
 
-**Status: release 1.3 released; release 2.0 in progress, not signed
-off.** Release 1.3 is the tapeout database at 87.5 MHz. Its release run
-gave SIGNOFF PASS on the spared base and both release 1.3 revisions, and
-`signoff run --release` gave SIGNOFF PASS (30) on both release 1.3
-revisions. It has the base layers of release 1.1 with 89 spare groups and
-the 36 corridor buffers added (the spared base). On them, the timer change
-of release 1.2 and the south-pin revision are each made in metal only
-(`doc/release.rst`). `make signoff-1.3` builds it.
+**Status: release 1.3 and release 2.0 released.** Release 1.3 is the
+tapeout database at 87.5 MHz, the grade of the specification. It has the
+base layers of release 1.1 with 89 spare groups and the 36 corridor
+buffers added. On them, the timer change of release 1.2 and the south-pin
+revision are each made in metal only (`doc/release.rst`).
+`make signoff-1.3` builds it. Its release run gave SIGNOFF PASS on the
+spared base and both release 1.3 revisions, and `signoff run --release`
+gave SIGNOFF PASS (30) on both revisions (`runs/release13.rst`).
 
-Release 2.0 is a speed grade of the same block at 100 MHz (`pix_clk`
+Release 2.0 is the 100 MHz speed grade of the same block (`pix_clk`
 10.0 ns), closed as a new base from synthesis with the function of
-release 1.2, and `make signoff` now builds it. Its RTL captures each
-history bank's output on the second edge after the read under a proved
-multicycle, and needs no added register stage (`runs/trial_100.rst`).
-Its spare groups, each with a spare flop, go in before the clock tree. In
-the working build, `signoff run --record` gave SIGNOFF PASS (29) on the
-2.0 base (setup +0.118 ns, hold +0.048 ns, 106.57 mW). The 2.0 south-pin
-revision, made in metal only with 0 cells changed, passed every check but
-mutants, because its configuration lacked the status bench. With it
-added, `--only coverage,mutants` passed (26 of 30, 17 of 20), but no
-single run of every check has given it SIGNOFF PASS yet. Release 2.0 is not
-declared: its release run from a clean clone has not been made.
+release 1.2. Its RTL captures each history bank's output on the second
+edge after the read under a multicycle that assertions prove, and it
+needs no added register stage (`runs/trial_100.rst`). Its spare groups,
+each with a spare flop, go in before the clock tree, and its south-pin
+revision is made on the routed 2.0 base in metal only, with 0 cells
+changed. `make signoff` builds it. Its release run was one `make signoff`
+from a clean clone beside the checkout (commit 006639d, fast-forwarded to
+615cb98 before any sign-off run), in an empty build folder at 8 threads.
+It took 3 h 13 min with a peak of 18.3 GB of summed resident memory, and
+gave SIGNOFF PASS with `lock` judged on both 2.0 revisions, with every
+own check passing (`runs/release20.rst`). `signoff run --release` then
+gave SIGNOFF PASS on both 2.0 revisions (30 and 31 checks).
 
-Release 1.3's release run was one `make signoff` from a clean clone of
-commit 899d138, in an empty build folder at 8 threads. It took 5 h 46 min,
-with a peak of 34.8 GB of summed resident memory (`runs/release13.rst`).
 The kit's extra DRC rules ran to a verdict in all nine parts on the GDS
-of both release 1.3 revisions, with no marker (`runs/drc_deck.rst`). The spare
-flops of release 1.3 reach only 1,048 um of the 250-um target, which is
-listed in `signoff/pending` after three attempts. The 2.0 spare stage puts
-a flop in every group and reaches 243.8 um on the routed 2.0 base.
+of both revisions of each release, with no marker (`runs/drc_deck.rst`).
+The spare flops of release 1.3 reach only 1,048 um of the 250-um target,
+which is listed in `signoff/pending` after three attempts. The 2.0 spare
+stage puts a flop in every group and reaches 243.8 um.
 
 ## Targets and results
 
 Release 1.3 figures come from the release run of commit 899d138
-(`runs/release13.rst`, `runs/signoff.csv`): `signoff run --record` on each
-revision and the project's own checks on the same databases. Release 2.0
-figures come from `signoff run --record` on the working build and the own
-checks on the same databases (`runs/route_100.rst`), not from a release
-run. That build ran the RTL and scripts of commit 7549dd4; its routing
-stages ran from commit 5085c59, and nothing that they read changed in
-between. Timing is at the slow corner (1.08 V, 125 C) with maximum RC, 5% OCV
-and 0.35 ns of setup uncertainty, in both modes; hold is at the fast
-corner with minimum RC. The spared base of release 1.3 and the earlier
-releases are in `doc/release.rst`.
+(`runs/release13.rst`, `runs/signoff.csv`), and release 2.0 figures from
+the release run of commit 615cb98 (`runs/release20.rst`): `signoff run
+--record` on each revision and the project's own checks on the same
+databases. Timing is at the slow corner (1.08 V, 125 C) with maximum RC,
+5% OCV and 0.35 ns of setup uncertainty, in both modes; hold is at the
+fast corner with minimum RC. The spared base of release 1.3 and the
+earlier releases are in `doc/release.rst`.
 
 | target | specification | 1.3 base (87.5 MHz) | 1.3 south-pin | 2.0 base (100 MHz) | 2.0 south-pin |
 |---|---|---|---|---|---|
@@ -79,14 +75,14 @@ releases are in `doc/release.rst`.
 | clock network power | 20 mW; 22.8 mW at 100 MHz | 15.98 mW | 15.98 mW | 19.26 mW | 19.26 mW |
 | static IR drop | within 3% per rail | 0.075% worst rail | 0.075% | 0.090% | 0.090% |
 | outline, pin edges | about 3:2 at 54%; taps west, depth east (ECO: east half of south edge), ring north | as in 1.1, 57.0% final | depth pins on the south edge | as in 1.1, 57.4% final | depth pins on the south edge (`--eco` check) |
-| routing, antennas, DRC, LVS | clean, no waiver | 0, 0, main deck 0 markers, LVS passes; extra rules 0 | the same; extra rules 0 | 0, 0, main deck 0 markers, LVS passes | the same |
+| routing, antennas, DRC, LVS | clean, no waiver | 0, 0, main deck 0 markers, LVS passes; extra rules 0 | the same; extra rules 0 | 0, 0, main deck 0 markers, LVS passes; extra rules 0 | the same; extra rules 0 |
 | spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,861 (2.72%); logic kinds within 243 um, flops 1,048 um (open) | 36 corridor buffers used | 1,826 with 345 ties (2.44%); every kind, flops included, within 243.8 um | 36 corridor buffers used |
 | ECO size, clock tree | 0 cells changed in metal only, clock tree kept | 0 (`frozen` with `base_layers`) | 0 | - | 0 (`frozen` with `base_layers`, `clock_tree`, `outline`; 77 nets rerouted) |
 | equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass (patched RTL) | the same | `rtl`, `equiv` pass (2.0 RTL) | the same |
 | size | 64,000 logic cells; 96,000 synthesized | 45,375 logic cells | the same | 45,456 logic cells; 90,524 synthesized | the same |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% (both benches) | the same | 86.7%, 85% (three benches); the locked bench alone 83.3% (release bar missed) | 83.3% without the status bench (failed); 86.7%, 85% with it (`--only coverage,mutants`) |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% (both benches) | the same | 86.7%, 85% (three benches); at a release, the locked bench alone, 86.7%, 75% | the same |
 | coverage | 90% of lines and branches | 100%, 99.1% | the same | 100%, 99.1% | the same |
-| verdict | SIGNOFF PASS | PASS (29), `--release` PASS (30) | PASS (29), `--release` PASS (30) | PASS (29), working build | FAIL on mutants only, working build; mutants then pass with the status bench |
+| verdict | SIGNOFF PASS | PASS (29), `--release` PASS (30) | PASS (29), `--release` PASS (30) | PASS (29), `--release` PASS (30) | PASS (30), `--release` PASS (31) |
 
 ## What is closed and what is open
 
@@ -141,36 +137,38 @@ Closed:
   subframe-order bench on both release 1.3 netlists, floorplan and ECO
   checks with their self-tests, the spare report and its self-test);
 - design review R14 to R19 (`doc/design_review.rst`);
-- release 2.0 so far: the locked limits of the grade, the trial at speed
+- release 2.0, built and signed off by its release run (one clean-clone
+  `make signoff`, `runs/release20.rst`), with `--release` passing on both
+  revisions: the locked limits of the grade, the trial at speed
   of the release 1.2 function (`make trial-100`, `runs/trial_100.rst`),
   the 2.0 RTL (`design_100.json`, `rtl_100/`) with the history read
   captured on the second edge and its assertions, seen firing on a mutant
   (`make history-assertion`), the multicycle in
   `constraints/paua_tdn_100.sdc`, the 100 MHz case set with its check
-  (`make cases-check`), the status bench (`tests/status_resend_tb.sv`),
+  (`make cases-check`) and its two cases of its own (`status_latency_100`
+  for the status bound, `cut_timer_100` for the read guard), the status
+  bench (`tests/status_resend_tb.sv`),
   coverage and mutants on the 2.0 RTL, the four-state check
   (`make xcheck-100`), the spare stage before the clock tree
-  (`flow/spare_cells_100.tcl`), both 2.0 sign-off configurations, the
-  power budget of the grade (`doc/spec.rst`), and design review R20 to
-  R24.
+  (`flow/spare_cells_100.tcl`), the south-pin revision in metal only
+  (`make eco-100`), both 2.0 sign-off configurations, the own checks on
+  both revisions (`make checks-100`), the extra DRC rules on both GDS
+  files, the power budget of the grade (`doc/spec.rst`), and design review
+  R20 to R24.
 
 Open:
-- release 2.0 is not declared. No release run (one `make signoff` from a
-  clean clone beside the checkout) has been made, and `--release` has not
-  been run on either 2.0 revision. The south-pin revision's sign-off
-  failed on mutants alone (25 of 30), because its configuration did not
-  yet name the status bench; with it, coverage and mutants passed in a
-  run of their own. The kit's extra DRC rules were started on both 2.0 GDS files and
-  had not finished when these figures were written (`runs/drc_deck.rst`);
-- at a release only the locked bench counts for mutants, and on the 2.0
-  RTL it catches 25 of 30 (83.3%, bar 85%). The new survivor inverts a
-  history bank's capture-gate enable, which a zero-delay simulation cannot
-  tell apart (`doc/verification.rst`, release 2.0), so `--release` will
-  fail on it;
+- at a release only the locked bench counts for mutants: on the 2.0 RTL
+  it catches 26 of 30 (bar 26) and 15 of 20 in control (bar 14), so
+  one more survivor would fail the bar. Survivor 11 inverts a history
+  bank's capture-gate enable, which a zero-delay simulation cannot tell
+  apart (`doc/verification.rst`, release 2.0);
 - the 2.0 clock tree meets its limits with less margin than 1.3
   (insertion 2.915 ns of 3.0, skew 0.557 ns of 0.6);
-- no committed case reaches the 2.0 guard against reading a bank in the
-  clock after its own read; a scratch case did;
+- `cut_timer_100` reaches the 2.0 guard against reading a bank in the
+  clock after its own read once, and only the assertions see it: mutant
+  runs leave them out, so a mutant that removed the guard would survive.
+  The case ends in a pixel reset, because the locked bench rejects the
+  output lines that then follow one another without an idle clock;
 - the subframe-order bench keeps its fixed 11.428-ns period, so it runs
   the 2.0 RTL at the 87.5-MHz ring ratio only;
 - release 1.3's release run (`runs/release13.rst`): the own checks
@@ -182,7 +180,9 @@ Open:
   repeaters in the east of the channel (`make flop-reach-bound`;
   `signoff/pending`, `runs/spare_cells.rst`). The 2.0 base meets the
   target (243.8 um), since its spare flops were in the tree from the start;
-- the hand-off views of release 2.0 (`make views-100 views-eco-100`) were built from the working build's databases, not by a release run;
+- the hand-off views of release 2.0 (`make views-100 views-eco-100`)
+  were built from the working build's databases, whose GDS files equal
+  the release run's. The release run itself did not build them;
 - the hand-off views of release 1.3 (`make views`) were built from the
   working build's databases, which equal the release run's. The release
   run itself did not build them;
@@ -190,8 +190,9 @@ Open:
 - DRC: the sign-off configurations leave the kit's extra rules out
   (`extra_rules = false`), as the command's release bars do for a block
   of over 10,000 cells. Apart from the sign-off, all nine parts of the
-  extra rules ran on the GDS of both release 1.3 revisions with no
-  marker, and the extra rules were never run on a release 1.2 GDS
+  extra rules ran on the GDS of both release 1.3 and both release 2.0
+  revisions with no marker, and the extra rules were never run on a
+  release 1.2 GDS
   (`runs/drc_deck.rst`). The kit's SRAM macros are black boxes to the
   deck. No sign-off run checks layer density (`decks.density` is not
   set), and the block has no density fill (`doc/integration.rst`);
