@@ -186,7 +186,7 @@ Open:
 - the hand-off views of release 1.3 (`make views`) were built from the
   working build's databases, which equal the release run's. The release
   run itself did not build them;
-- CI takes 22 minutes at 8 threads, over the 20-minute aim (see below);
+- CI takes 23 minutes at 8 threads, over the 20-minute aim (see below);
 - DRC: the sign-off configurations leave the kit's extra rules out
   (`extra_rules = false`), as the command's release bars do for a block
   of over 10,000 cells. Apart from the sign-off, all nine parts of the
@@ -237,11 +237,11 @@ the early sign-off on the placed 2.0 base. Of release 1.3 it keeps the
 locked bench on the patched RTL (`make bench-1.3`), which takes a minute.
 The 1.x flow is left out, because the 2.0 flow runs the same floorplan,
 placement and scan scripts. `.ci/run` pins the thread count at 8. A run
-of it in a clean clone of commit 0f57a25 with an empty HOME passed in 22
-minutes (1,324 s), on a machine that was also routing the 2.0 base and
-running the kit's extra DRC rules. That is within the 32 minutes of the
-1.3 CI and over the 20-minute aim. The 2.0 flow through detailed placement
-and the mutants (548 s) set it.
+of it in a clean clone of commit 051fd5a with an empty HOME passed in 23
+minutes (1,381 s), on a machine that was also running a `--release` run
+of the 2.0 south-pin revision at 3 threads. That is within the 32 minutes
+of the 1.3 CI and over the 20-minute aim. The 2.0 flow through detailed
+placement and the mutants (490 s) set it.
 
 | target | does |
 |---|---|
