@@ -156,3 +156,12 @@ control logic (bar 14) on both revisions. The survivors were 3, 7 and 8 (registe
 a reset), 11 (bank 3's capture clock gate), and in control 100 and 101
 (which only the subframe-order bench reaches) and 103, 106 and 109
 (:doc:`../doc/verification`, release 2.0).
+
+Hand-off views
+--------------
+
+``make signoff`` does not build the views. After the run, ``make views-100
+views-eco-100`` wrote them in the clone from the run's databases in
+4 min 55 s. The LEF, the fast and slow Liberty, the pin plan and the
+``func`` SDC of each revision are equal, byte for byte, to those written
+earlier from the working build.

@@ -151,7 +151,9 @@ Closed:
   coverage and mutants on the 2.0 RTL, the four-state check
   (`make xcheck-100`), the spare stage before the clock tree
   (`flow/spare_cells_100.tcl`), the south-pin revision in metal only
-  (`make eco-100`), both 2.0 sign-off configurations, the own checks on
+  (`make eco-100`), the hand-off views of both revisions (`make views-100
+  views-eco-100`, from the release run's databases after the run), both
+  2.0 sign-off configurations, the own checks on
   both revisions (`make checks-100`), the extra DRC rules on both GDS
   files, the power budget of the grade (`doc/spec.rst`), and design review
   R20 to R24.
@@ -180,9 +182,6 @@ Open:
   repeaters in the east of the channel (`make flop-reach-bound`;
   `signoff/pending`, `runs/spare_cells.rst`). The 2.0 base meets the
   target (243.8 um), since its spare flops were in the tree from the start;
-- the hand-off views of release 2.0 (`make views-100 views-eco-100`)
-  were built from the working build's databases, whose GDS files equal
-  the release run's. The release run itself did not build them;
 - the hand-off views of release 1.3 (`make views`) were built from the
   working build's databases, which equal the release run's. The release
   run itself did not build them;
