@@ -45,7 +45,7 @@ own check passing (`runs/release20.rst`). `signoff run --release` then
 gave SIGNOFF PASS on both 2.0 revisions (30 and 31 checks).
 
 The kit's extra DRC rules ran to a verdict in all nine parts on the GDS
-of both revisions of each release, with no marker (`runs/drc_deck.rst`).
+of both revisions of releases 1.3 and 2.0, with no marker (`runs/drc_deck.rst`).
 The spare flops of release 1.3 reach only 1,048 um of the 250-um target,
 which is listed in `signoff/pending` after three attempts. The 2.0 spare
 stage puts a flop in every group and reaches 243.8 um.
