@@ -115,7 +115,8 @@ Ring
 The node takes the ring address ``RING_ADDRESS`` (``8'h21``). Software
 programs the configuration registers between frames; a write takes
 effect at the first frame mark after its transfer, which completes within
-about 20 ring clocks.
+20 ring clocks, after both resets and after a write, also when another
+transfer is under way.
 
 Power
 -----

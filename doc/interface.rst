@@ -69,7 +69,7 @@ Taps are ignored:
 * while the pixel domain is in reset;
 * after a pixel-domain reset, until the first frame mark that arrives once
   the reset is released and a configuration has been received from the
-  ring domain (about 20 ring clocks after both domains are out of reset);
+  ring domain (within 20 ring clocks after both domains are out of reset);
 * after a line beyond line 171 without a subframe mark, until the next
   frame mark.
 
@@ -124,7 +124,8 @@ byte  content
 
 The node forwards every byte one ``ring_clk`` cycle later, unchanged,
 except that in a read addressed to it the data bytes are replaced by the
-register's value as they pass. A write addressed to it is applied in the
+register's value as they pass. Both carry the value that the register
+holds on the edge that samples byte 2. A write addressed to it is applied in the
 cycle after the idle cycle that ends the packet, and only when the packet
 was exactly four bytes long. A run of valid bytes that is shorter or
 longer than four is forwarded but never applied; if it is a read
@@ -151,7 +152,7 @@ address  name                type  default   meaning
 0x01     ``CONTROL``         RW    0x0000    bit 0: hold the sticky status bits cleared
 0x02     ``MOTION_LIMIT``    RW    0x0400    bits 12:0, motion threshold on the four-tap residual
 0x03     ``SAT_LEVEL``       RW    0x0FFF    bits 11:0, tap level counted as saturated
-0x04     ``EPS``             RW    0x0040    guided-filter eps in amplitude squared; 16 is the floor
+0x04     ``EPS``             RW    0x0040    bits 15:0, guided-filter eps in amplitude squared; 16 is the floor
 0x05     ``FLY_GAIN``        RW    0x0030    bits 7:0, flying threshold in sixteenths of the mean amplitude
 0x06     ``CONF_SHIFT``      RW    0x0007    bits 2:0, measurement confidence is ``Ac >> CONF_SHIFT``
 0x07     ``BLEND_SHIFT``     RW    0x0002    bits 1:0, weakest blend weight ``2 ** -BLEND_SHIFT`` (0 reads as set, acts as 1)
@@ -163,14 +164,26 @@ address  name                type  default   meaning
 =======  ==================  ====  ========  =========================================================
 
 Configuration registers (0x01 to 0x09) take effect at the first frame mark
-after their transfer to the pixel domain has completed. All of them change
-together: a frame runs entirely on the old set or entirely on the new one.
+after their transfer to the pixel domain has completed. A transfer
+completes within 20 ring clocks of the write, also when another transfer
+is under way. All of them change together: a frame runs entirely on the
+old set or entirely on the new one. A format error that a frame mark
+itself finds (a cut, or short vertical blanking) is judged under the
+``CONTROL`` value in force before that mark. ``CONTROL`` bit 0 going to 1
+at that mark therefore records the error and then holds it clear, and
+going to 0 does not record it.
 ``STATUS`` and ``APPLIED_EPS`` are copies sent from the pixel domain, and
 read 0 until the first status transfer after a ring-domain reset. A change
 of either at a frame mark, with no status transfer under way, is readable
 from the sixth rising edge of ``ring_clk`` after the ``pix_clk`` edge that
 samples the mark: a read whose byte 2 is sampled on that edge or later
-returns the new value.
+returns the new value. Any other change of ``STATUS`` is readable within
+20 ring clocks of the ``pix_clk`` edge that makes it.
+
+The count in ``STATUS`` bits 15:8 rises by one for every subframe mark or
+frame mark that is taken. A mark that is ignored (before the
+configuration has arrived after a pixel-domain reset, or after a line
+beyond line 171) is not counted.
 
 Resets
 ------
@@ -180,8 +193,9 @@ event                    outcome
 =======================  ===================================================================
 ``pix_rst_n`` low        Pipeline, position counters, history valid flags, status and the
                          applied configuration return to their reset values. Depth output
-                         stops at once (``depth_valid`` low). The ring domain is not
-                         affected and keeps its registers.
+                         stops at once: ``depth_valid`` and the three marks go low and
+                         ``depth_data`` goes to 0. The ring domain is not affected and
+                         keeps its registers.
 ``pix_rst_n`` released   The pixel domain asks the ring domain for the configuration and
                          accepts taps from the first frame mark after it has arrived. The
                          programmed values, not the defaults, are then in force.

@@ -58,8 +58,9 @@ line therefore trails its input line by ``h`` lines and ``h`` columns.
 * The last ``h`` lines of a subframe are produced on an internal line
   timer. Each timer line reads the centre row from the row buffer and
   produces one output line. A timer line that starts at clock ``F`` makes
-  the word of column ``c`` on clock ``F + c``, with the pipeline delay of
-  an input pixel's centre event, so it runs on clocks ``F`` to ``F + 223``.
+  the word of column ``c`` on clock ``F + c``, so it runs on clocks ``F``
+  to ``F + 223``. That word leaves ``h + P`` clocks later, as the word of
+  an input line leaves ``h + P`` clocks after its own pixel enters.
 * In a complete subframe the first timer line starts one line period ``L``
   after the start of line 171, and each further one ``L`` after the start
   of the previous one. Here ``L`` is measured between the starts of lines
@@ -96,16 +97,18 @@ outstanding from clock ``t + 1`` to the clock of the last word (column
 * ``S``'s next timer line starts at the earliest of its own time (above),
   the first pixel of a later subframe's line with row index ``h`` or more,
   and a mark that cuts a later subframe short. The last two start nothing
-  while one of ``S``'s timer lines is running, and the first line of a
-  later subframe never starts one.
+  while one of ``S``'s timer lines is running. The first line of a later
+  subframe starts one only as a mark that cuts another later subframe
+  short.
 * Output row ``r`` of a later subframe is made as its line ``r + h`` is
   taken. If the first pixel of that line (its line start or subframe mark)
   is taken while ``S``'s timer lines are outstanding, the whole row is
   dropped. None of its words leaves and it writes no history. A line that
   starts after that time is made as usual, so each output line of a later
-  subframe either leaves whole, with its marks, or is missing. Everything
-  else about the later subframe is as usual, and a subframe with short
-  vertical blanking is flagged whole.
+  subframe either leaves whole, with its marks, or is missing. A subframe
+  that drops a row does not set ``hist_valid`` (see History). Everything
+  else about it is as usual, and a subframe with short vertical blanking
+  is flagged whole.
 * A cut while ``S``'s timer lines are outstanding produces none of the cut
   subframe's timer lines. It still sets ``FORMAT_ERROR``.
 * Every word of ``S`` leaves before any word of a later subframe.
@@ -332,9 +335,10 @@ An age of 0 means that the frequency has no history for this pixel.
 History is not cleared at reset. Instead a valid flag for each frequency
 (``hist_valid[f]``) is cleared by a pixel-domain reset. Otherwise it
 changes only as words leave, in output order. The last word of a subframe
-of that frequency that had all 172 lines and no flagged line sets it, and
-a flagged word of that frequency clears it, so a subframe that leaves no
-word does not change it.
+of that frequency that had all 172 lines, no flagged line and no dropped
+output row (see "Early next subframe") sets it, and a flagged word of that
+frequency clears it. A subframe that leaves no word, or drops a row and
+flags none, does not change it.
 While ``hist_valid[f]`` is clear, ``age_f`` is read as 0 for every pixel,
 and while both flags are clear, ``conf`` is read as 0 as well, so no
 output depends on memory contents from before the reset.
@@ -422,8 +426,10 @@ an early subframe or frame mark     subframe are flagged, or dropped while
                                     are outstanding
 line ``j`` with more than 224       extra pixels are ignored; lines from
 pixels                              ``j + 1 - h`` on are flagged
-line ``j`` with fewer than 224      detected at the next line start; lines
-pixels                              from ``j + 1 - h`` on are flagged
+line ``j`` with fewer than 224      detected at the next line start (line 171
+pixels                              at its first timer line, if that comes
+                                    first); lines from ``j + 1 - h`` on are
+                                    flagged
 a line after line 171 without a     the line is dropped, and taps are ignored
 subframe mark                       until the next frame mark
 ==================================  ===========================================
@@ -435,11 +441,18 @@ the pending configuration even when it comes early. If it changes the
 configuration while the timer lines of a complete subframe are
 outstanding, the contents of their words that leave after the mark are not
 specified (either configuration may apply), but their number, order and
-marks are. A gap inside a line is not an error. When the previous
-subframe had a single line, its line period is unknown and the vertical
-blanking is not checked. The missing columns of a short line are never
-written, so output lines ``j - h`` to ``j`` may also be short, and their
-words are not specified.
+marks are. A gap inside a line is forbidden input. It is not detected and
+sets no error, the words of the output lines that need that line are not
+specified, and a line 171 that has not ended when its first timer line
+starts is judged short then. When the previous subframe had a single
+line, its line period is unknown and the vertical blanking is not
+checked. The missing columns of a short line are never written, so output
+lines ``j - h`` to ``j`` may also be short, and their words are not
+specified. When line 171 starts less than 224 clocks after line 170, the
+timer lines start before the lines ahead of them have left. A timer line
+then ends a timer line that is running, and loses its own words on the
+clocks of the last input line, with its ``depth_line_start`` when its
+first word is among them, so the timer lines may be short as well.
 
 History written by a word whose contents are not specified is not
 specified either, so a later word that reads it while either history valid
@@ -468,9 +481,10 @@ blend and consistency check                2       27
 unwrap and output register                 3       30
 =========================================  ======  ==========
 
-The word leaves on the clock edge after its last register stage, so the
-workload measures ``P = 29`` clocks between the window's last pixel at the
-tap ports and its word at the depth ports. The margin to the bound is
+The word leaves on the clock edge after its last register stage. ``P = 29``
+clocks is counted from the edge that samples the window's last pixel at
+the tap ports to the edge that loads its word into the depth port
+registers, as the workload measures it. The margin to the bound is
 ``40 - h - P``: 10 clocks at 3x3 and 8 at 7x7. The history read is
 requested 6 clocks ahead of the blend, while the arctangent runs.
 
@@ -602,7 +616,8 @@ unchanged. Both revisions are held to it.
 100 MHz grade
 -------------
 
-Release 2.0 runs ``pix_clk`` at 10.0 ns with the function of release 1.2.
+Release 2.0 runs ``pix_clk`` at 10.0 ns with the function of the 87.5 MHz
+grade.
 Every other figure above holds: the uncertainties, the insertion and skew
 limits, the port budgets in nanoseconds, ``ring_clk`` and scan shift at
 40 ns, and the outline, pins, layers and power grid. Every crossing is
@@ -612,10 +627,13 @@ The history banks' clock-to-output (9.0 to 9.15 ns at the slow corner,
 about 9.6 ns with 5% late derate) leaves no room for a capture on the next
 edge, so each bank's capture register takes ``A_DOUT`` on the second edge
 after the read. The macro's output changes only on a read, and no bank is
-read in the clock after its own read, so the word is still valid then. A
-word whose read would follow a read of the same bank on the previous clock
-is always flagged (a timer line cut by the next line), and its read is not
-issued. The capture enable, the read select and the read-word delay each
+read in the clock after its own read, so the word is still valid then.
+When the reads of two words of one bank would fall on consecutive clocks,
+the earlier read is withdrawn before it reaches the bank if its word is
+flagged, and otherwise the later read is not issued. Except after a gap
+inside a line, the earlier word is then the last word of a timer line of a
+cut subframe, which is always flagged, so every unflagged word gets its
+own history read. The capture enable, the read select and the read-word delay each
 have one more stage than at 87.5 MHz, and the read is still requested 6
 clocks ahead of the blend, because the read word is first used two clocks
 after it is loaded. The constraint is a two-cycle setup and one-cycle hold

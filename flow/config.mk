@@ -51,7 +51,9 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+# spare groups and the corridor buffers after scan stitching and before the clock tree, so that the
+# spare flops are ordinary ungated sinks of pix_clk (flow/spare_cells.tcl runs detail_place.tcl first)
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 
 # clock tree and routing, kept apart so that their changes redo only their own stages
 include $(FLOW_DIR)/clock.mk

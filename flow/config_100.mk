@@ -8,7 +8,3 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # placement: setup repair ahead of legalization
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair_100.tcl
-
-# spare groups and the corridor buffers after scan stitching and before the clock tree, so that the
-# spare flops are ordinary ungated sinks of pix_clk
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells_100.tcl

@@ -112,6 +112,7 @@ class _Subframe:
         self.flag_from = LINES + 1
         self.short_rows = set()
         self.unspecified_rows = set()
+        self.dropped_rows = set()
         self.emitted = 0
         self.closed = False
         self.timer = None
@@ -489,6 +490,7 @@ class PixelModel:
             for k, r in enumerate(range(first_timer, n)):
                 if dropped:
                     self.dropped.append((sub.index, r, COLUMNS))
+                    sub.dropped_rows.add(r)
                 else:
                     self._emit_line(sub, r, timer_start=cycle + k * period)
             if not dropped:
@@ -651,6 +653,7 @@ class PixelModel:
             unspecified = True
         if self._gives_way(sub, r):
             self.dropped.append((sub.index, r, COLUMNS))
+            sub.dropped_rows.add(r)
             return
         if flagged:
             self.status.hist_valid[f] = False
@@ -687,8 +690,9 @@ class PixelModel:
                 )
             )
 
-        # the last word of a complete subframe without a flagged line
-        if r == LINES - 1 and len(sub.lines) == LINES and not flagged and columns == COLUMNS:
+        # the last word of a complete subframe without a flagged or dropped row
+        if (r == LINES - 1 and len(sub.lines) == LINES and not flagged and columns == COLUMNS
+                and not sub.dropped_rows):
             self.status.hist_valid[f] = True
 
     def _temporal_line(self, sub, r, config, f, centre_i, centre_q, centre_a, motion, saturated, columns, unspecified):

@@ -19,6 +19,8 @@ module filter_pipeline #(
   output paua_tdn_pkg::slot_t   slot,
   output logic                  history_request_valid,
   output logic [14:0]           history_request_address,
+  output logic                  history_request_flagged,
+  output logic                  config_token,
   output logic                  format_error,
   output logic [7:0]            subframe_count
 );
@@ -406,7 +408,7 @@ module filter_pipeline #(
   end
 
   // configuration for the late stages, switched when the frame mark's pixel passes
-  logic [EPS_STAGE:2] frame_token;
+  logic [SLOT_STAGE - 1:2] frame_token;
   logic [7:0]         fly_gain;
   logic [15:0]        eps;
 
@@ -416,7 +418,7 @@ module filter_pipeline #(
       fly_gain <= '0;
       eps <= '0;
     end else begin
-      frame_token <= {frame_token[EPS_STAGE - 1:2], frame_accepted};
+      frame_token <= {frame_token[SLOT_STAGE - 2:2], frame_accepted};
       if (frame_token[FLY_GAIN_STAGE]) begin
         fly_gain <= active_config.fly_gain;
       end
@@ -472,6 +474,9 @@ module filter_pipeline #(
   end
 
   assign history_request_address = request_tag.word_address;
+  assign history_request_flagged = request_tag.flagged;
+  // frame mark one stage ahead of the slot, for the temporal unit
+  assign config_token = frame_token[SLOT_STAGE - 1];
   assign slot_valid = lane_valid[SLOT_STAGE];
 
   assign slot.frame_start = slot_tag.frame_start;

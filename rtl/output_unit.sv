@@ -53,13 +53,20 @@ module output_unit (
     .gated_clk   (word_clk)
   );
 
+  // marks on the free clock, so that they fall with depth_valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       depth_valid <= 1'b0;
+      depth_frame_start <= 1'b0;
+      depth_subframe_start <= 1'b0;
+      depth_line_start <= 1'b0;
     end else begin
       word_valid <= result_valid;
       depth_valid <= word_valid;
+      depth_frame_start <= word_valid && word_frame_start;
+      depth_subframe_start <= word_valid && word_subframe_start;
+      depth_line_start <= word_valid && word_line_start;
     end
   end
 
@@ -105,14 +112,8 @@ module output_unit (
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      depth_frame_start <= 1'b0;
-      depth_subframe_start <= 1'b0;
-      depth_line_start <= 1'b0;
       depth_data <= '0;
     end else begin
-      depth_frame_start <= word_frame_start;
-      depth_subframe_start <= word_subframe_start;
-      depth_line_start <= word_line_start;
       depth_data <= {word_invalid ? 14'd0 : depth, word_amplitude, word_confidence, word_age, word_motion, word_flying, word_saturated, word_invalid};
     end
   end

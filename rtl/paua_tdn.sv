@@ -47,6 +47,8 @@ module paua_tdn
   slot_t       slot;
   logic        history_request_valid;
   logic [14:0] history_request_address;
+  logic        history_request_flagged;
+  logic        config_token;
 
   logic        result_valid;
   logic        result_frame_start;
@@ -112,6 +114,8 @@ module paua_tdn
     .slot                    (slot),
     .history_request_valid   (history_request_valid),
     .history_request_address (history_request_address),
+    .history_request_flagged (history_request_flagged),
+    .config_token            (config_token),
     .format_error            (format_error),
     .subframe_count          (subframe_count)
   );
@@ -121,10 +125,12 @@ module paua_tdn
     .rst_n                   (pix_rst_sync_n),
     .test_enable             (test_enable),
     .active_config           (active_config),
+    .config_token            (config_token),
     .slot_valid              (slot_valid),
     .slot                    (slot),
     .history_request_valid   (history_request_valid),
     .history_request_address (history_request_address),
+    .history_request_flagged (history_request_flagged),
     .result_valid            (result_valid),
     .result_frame_start      (result_frame_start),
     .result_subframe_start   (result_subframe_start),

@@ -5,10 +5,13 @@ module temporal_unit
   input  logic        rst_n,
   input  logic        test_enable,
   input  config_t     active_config,
+  input  logic        config_token,
   input  logic        slot_valid,
   input  slot_t       slot,
   input  logic        history_request_valid,
   input  logic [14:0] history_request_address,
+  // used by the read guard of the 100 MHz grade
+  input  logic        history_request_flagged,
   output logic        result_valid,
   output logic        result_frame_start,
   output logic        result_subframe_start,
@@ -123,6 +126,35 @@ module temporal_unit
   logic [31:0] next_history;
 
   logic        result_clk;
+
+  logic [1:0]  frame_token;
+  logic [2:0]  conf_shift;
+  logic [1:0]  blend_shift;
+  logic [11:0] jump_limit;
+  logic [11:0] residual_limit;
+
+  // configuration of each stage, switched as the frame mark passes it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_token <= '0;
+      conf_shift <= '0;
+      blend_shift <= '0;
+      jump_limit <= '0;
+      residual_limit <= '0;
+    end else begin
+      frame_token <= {frame_token[0], config_token};
+      if (config_token) begin
+        conf_shift <= active_config.conf_shift;
+      end
+      if (frame_token[0]) begin
+        blend_shift <= active_config.blend_shift;
+        jump_limit <= active_config.jump_limit;
+      end
+      if (frame_token[1]) begin
+        residual_limit <= active_config.residual_limit;
+      end
+    end
+  end
 
   // history valid flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -267,9 +299,9 @@ module temporal_unit
 
   // pairs
   always_ff @(posedge clk) begin
-    if (slot_valid && slot.odd) begin
-      assert (stage1_valid && !stage1_odd && slot.word_address == stage1_word_address && slot.flagged == stage1_flagged)
-        else $error("odd slot without its even slot");
+    if (slot_valid && slot.odd && !slot.flagged) begin
+      assert (stage1_valid && !stage1_odd && slot.word_address == stage1_word_address && !stage1_flagged)
+        else $error("odd slot writes without its even slot");
     end
   end
 
@@ -280,7 +312,7 @@ module temporal_unit
   assign slot_age0 = slot_history[25:24] & {2{hist_valid[0]}};
   assign slot_age1 = slot_history[27:26] & {2{hist_valid[1]}};
   assign slot_confidence = slot_history[31:28] & {4{|hist_valid}};
-  assign slot_scaled_amplitude = slot.amplitude >> active_config.conf_shift;
+  assign slot_scaled_amplitude = slot.amplitude >> conf_shift;
   assign slot_measured_confidence = (|slot_scaled_amplitude[11:4]) ? 4'd15 : slot_scaled_amplitude[3:0];
 
   clock_gate u_stage1_gate (
@@ -348,10 +380,10 @@ module temporal_unit
 
   // restart, jump check and blend
   assign jump_wide = {{2{stage1_jump[11]}}, stage1_jump};
-  assign jump_limit_wide = {2'b00, active_config.jump_limit};
+  assign jump_limit_wide = {2'b00, jump_limit};
   assign jump_large = (jump_wide > jump_limit_wide) || (jump_wide < -jump_limit_wide);
 
-  assign blend_limit = (active_config.blend_shift == 2'd0) ? 2'd1 : active_config.blend_shift;
+  assign blend_limit = (blend_shift == 2'd0) ? 2'd1 : blend_shift;
   assign blend_weight = (stage1_own_age < blend_limit) ? stage1_own_age : blend_limit;
   assign weight = (stage1_measured_confidence > stage1_confidence) ? blend_weight - 2'd1 : blend_weight;
   assign phase_step = $signed(stage1_jump) >>> weight;
@@ -437,7 +469,7 @@ module temporal_unit
   assign check_phase1 = stage2_frequency ? stage2_own_phase : stage2_other_phase;
   assign unwrap_sum = {1'b0, check_phase0, 1'b0} + {2'b00, check_phase0} - {check_phase1, 2'b00} + 14'd2048;
   assign residual_wide = {{2{~unwrap_sum[11]}}, ~unwrap_sum[11], unwrap_sum[10:0]};
-  assign residual_limit_wide = {2'b00, active_config.residual_limit};
+  assign residual_limit_wide = {2'b00, residual_limit};
   assign restart_both = stage2_check && ((residual_wide > residual_limit_wide) || (residual_wide < -residual_limit_wide));
 
   assign final_own_phase = restart_both ? stage2_phase : stage2_own_phase;

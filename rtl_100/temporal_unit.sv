@@ -5,10 +5,12 @@ module temporal_unit
   input  logic        rst_n,
   input  logic        test_enable,
   input  config_t     active_config,
+  input  logic        config_token,
   input  logic        slot_valid,
   input  slot_t       slot,
   input  logic        history_request_valid,
   input  logic [14:0] history_request_address,
+  input  logic        history_request_flagged,
   output logic        result_valid,
   output logic        result_frame_start,
   output logic        result_subframe_start,
@@ -26,6 +28,8 @@ module temporal_unit
 
   logic        read_request;
   logic        repeat_read;
+  logic        access_flagged;
+  logic        bank_access_valid;
   logic        access_valid;
   logic        access_write;
   logic [14:0] access_address;
@@ -126,6 +130,35 @@ module temporal_unit
 
   logic        result_clk;
 
+  logic [1:0]  frame_token;
+  logic [2:0]  conf_shift;
+  logic [1:0]  blend_shift;
+  logic [11:0] jump_limit;
+  logic [11:0] residual_limit;
+
+  // configuration of each stage, switched as the frame mark passes it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_token <= '0;
+      conf_shift <= '0;
+      blend_shift <= '0;
+      jump_limit <= '0;
+      residual_limit <= '0;
+    end else begin
+      frame_token <= {frame_token[0], config_token};
+      if (config_token) begin
+        conf_shift <= active_config.conf_shift;
+      end
+      if (frame_token[0]) begin
+        blend_shift <= active_config.blend_shift;
+        jump_limit <= active_config.jump_limit;
+      end
+      if (frame_token[1]) begin
+        residual_limit <= active_config.residual_limit;
+      end
+    end
+  end
+
   // history valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,12 +183,14 @@ module temporal_unit
   assign write_request = (stage2_valid && stage2_odd && !stage2_flagged) || lone_even;
   assign write_word = stage2_odd ? {next_history, result_history} : {odd_history, next_history};
 
-  // a bank delivers its read word two clocks after the read, so a read of the
-  // bank that was read on the clock before is not issued. only the first word
-  // of a line that ends a running timer line of a cut subframe can meet this,
-  // and that word is always flagged, so no specified output uses its history
-  assign repeat_read = access_valid && !access_write && (access_address[14:11] == history_request_address[14:11]);
-  assign read_request = history_request_valid && !repeat_read;
+  // a bank delivers its read word two clocks after the read, so it is never
+  // read on two consecutive clocks. of two such reads the flagged word loses
+  // its own: the earlier read is taken back from the access register before it
+  // reaches the bank, or else the later one is not issued
+  assign repeat_read = history_request_valid && access_valid && !access_write
+                       && (access_address[14:11] == history_request_address[14:11]);
+  assign read_request = history_request_valid && !(repeat_read && !access_flagged);
+  assign bank_access_valid = access_valid && !(repeat_read && access_flagged);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,10 +216,12 @@ module temporal_unit
   always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_address <= '0;
+      access_flagged <= 1'b0;
       access_data <= '0;
     end else begin
       if (read_request) begin
         access_address <= history_request_address;
+        access_flagged <= history_request_flagged;
       end else if (pending_valid) begin
         access_address <= pending_address;
       end else begin
@@ -226,7 +263,7 @@ module temporal_unit
       .clk            (clk),
       .rst_n          (rst_n),
       .test_enable    (test_enable),
-      .access_valid   (access_valid),
+      .access_valid   (bank_access_valid),
       .access_write   (access_write),
       .access_address (access_address),
       .access_data    (access_data),
@@ -276,17 +313,17 @@ module temporal_unit
 
   // pairs
   always_ff @(posedge clk) begin
-    if (slot_valid && slot.odd) begin
-      assert (stage1_valid && !stage1_odd && slot.word_address == stage1_word_address && slot.flagged == stage1_flagged)
-        else $error("odd slot without its even slot");
+    if (slot_valid && slot.odd && !slot.flagged) begin
+      assert (stage1_valid && !stage1_odd && slot.word_address == stage1_word_address && !stage1_flagged)
+        else $error("odd slot writes without its even slot");
     end
   end
 
-  // even slots on consecutive clocks in one bank, whose second read may not have been issued
+  // even slots on consecutive clocks in one bank, one of which has lost its read
   always_ff @(posedge clk) begin
     if (rst_n && !test_enable && slot_valid && !slot.odd && stage1_valid && !stage1_odd
         && slot.word_address[14:11] == stage1_word_address[14:11]) begin
-      assert (slot.flagged)
+      assert (slot.flagged || stage1_flagged)
         else $error("history read not issued for an unflagged word");
     end
   end
@@ -298,7 +335,7 @@ module temporal_unit
   assign slot_age0 = slot_history[25:24] & {2{hist_valid[0]}};
   assign slot_age1 = slot_history[27:26] & {2{hist_valid[1]}};
   assign slot_confidence = slot_history[31:28] & {4{|hist_valid}};
-  assign slot_scaled_amplitude = slot.amplitude >> active_config.conf_shift;
+  assign slot_scaled_amplitude = slot.amplitude >> conf_shift;
   assign slot_measured_confidence = (|slot_scaled_amplitude[11:4]) ? 4'd15 : slot_scaled_amplitude[3:0];
 
   clock_gate u_stage1_gate (
@@ -366,10 +403,10 @@ module temporal_unit
 
   // restart, jump check and blend
   assign jump_wide = {{2{stage1_jump[11]}}, stage1_jump};
-  assign jump_limit_wide = {2'b00, active_config.jump_limit};
+  assign jump_limit_wide = {2'b00, jump_limit};
   assign jump_large = (jump_wide > jump_limit_wide) || (jump_wide < -jump_limit_wide);
 
-  assign blend_limit = (active_config.blend_shift == 2'd0) ? 2'd1 : active_config.blend_shift;
+  assign blend_limit = (blend_shift == 2'd0) ? 2'd1 : blend_shift;
   assign blend_weight = (stage1_own_age < blend_limit) ? stage1_own_age : blend_limit;
   assign weight = (stage1_measured_confidence > stage1_confidence) ? blend_weight - 2'd1 : blend_weight;
   assign phase_step = $signed(stage1_jump) >>> weight;
@@ -455,7 +492,7 @@ module temporal_unit
   assign check_phase1 = stage2_frequency ? stage2_own_phase : stage2_other_phase;
   assign unwrap_sum = {1'b0, check_phase0, 1'b0} + {2'b00, check_phase0} - {check_phase1, 2'b00} + 14'd2048;
   assign residual_wide = {{2{~unwrap_sum[11]}}, ~unwrap_sum[11], unwrap_sum[10:0]};
-  assign residual_limit_wide = {2'b00, active_config.residual_limit};
+  assign residual_limit_wide = {2'b00, residual_limit};
   assign restart_both = stage2_check && ((residual_wide > residual_limit_wide) || (residual_wide < -residual_limit_wide));
 
   assign final_own_phase = restart_both ? stage2_phase : stage2_own_phase;

@@ -106,3 +106,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops in the floorplan and are stitched into chains after global placement"
+
+# the bench of the timer change, beside the locked one
+[[extra_bench]]
+top = "subframe_order_tb"
+files = ["tb/subframe_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=slot_reuse",
+  "+test=timer_minus_1",
+  "+test=timer_minus_1_short",
+  "+test=timer_at",
+  "+test=timer_plus_1",
+  "+test=timer_plus_1_long",
+  "+test=timer_plus_223",
+  "+test=timer_plus_224",
+  "+test=vblank_edge",
+  "+test=cut_pending",
+  "+test=cut_running",
+  "+test=frame_mark",
+]
+
+# status sent to the ring side on a change and after a ring-domain reset alone
+[[extra_bench]]
+top = "status_resend_tb"
+files = ["tests/status_resend_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=format_error",
+  "+test=format_error +first_read=1",
+  "+test=format_error +first_read=2",
+  "+test=complete_subframe",
+  "+test=frame_marks",
+]

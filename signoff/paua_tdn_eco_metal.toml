@@ -1,25 +1,25 @@
 include = ["signoff/paua_tdn_eco.limits.toml", "signoff/paua_tdn.power.toml"]
-design = "design_fix.json"
+design = "design.json"
 # the kit's deck runs flat over the SRAM arrays, and the holding of the GDS to the database takes
 # half an hour on this 12-mm2 core, so every time-out is doubled
 patience = 2
 
 [vars]
-base = "build/flow/results/ihp-sg13g2/paua_tdn/metal"
+base = "build/flow/results/ihp-sg13g2/paua_tdn/base"
 results = "build/flow/results/ihp-sg13g2/paua_tdn/ecometal"
 layout = "6_final"
 
 [files]
-synth = "build/fixsynth/results/ihp-sg13g2/paua_tdn/base/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/$layout.odb"
 gds = "$results/6_final.gds"
 
-# the package revision of release 1.3, made by eco/south_pins_metal.tcl on the release 1.3 base in
+# the package revision of release 1.4, made by eco/south_pins_metal.tcl on the routed 1.4 base in
 # metal only
 [frozen]
 start = "$base/6_final.odb"
 keep = ["base_layers", "clock_tree", "outline"]
-reason = "the south-pin revision moves the depth pins and connects the corridor buffers of the spared base, so every cell, fill included, keeps its master and place"
+reason = "the south-pin revision moves the depth pins and connects the corridor buffers of the 1.4 base, so every cell, fill included, keeps its master and place"
 
 # power budget from release 1.1 (doc/spec.rst, power budget), on the workload at the typical corner
 [[goal]]
@@ -138,4 +138,17 @@ plusargs = [
   "+test=cut_pending",
   "+test=cut_running",
   "+test=frame_mark",
+]
+
+# status sent to the ring side on a change and after a ring-domain reset alone
+[[extra_bench]]
+top = "status_resend_tb"
+files = ["tests/status_resend_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=format_error",
+  "+test=format_error +first_read=1",
+  "+test=format_error +first_read=2",
+  "+test=complete_subframe",
+  "+test=frame_marks",
 ]

@@ -28,7 +28,7 @@ mutated=$(echo "$files" | sed "s|rtl_100/history_bank.sv|$build/rtl/history_bank
 RTL_FILES="$mutated" ORDER_BENCH_BUILD=$build tests/order_bench.sh slot_reuse > "$build/order_bench.log" 2>&1
 status=$?
 cat "$build/order_bench.log"
-log=$build/design_fix/slot_reuse.log
+log=$build/design/slot_reuse.log
 if [ $status -eq 0 ]; then
   echo "HISTORY ASSERTION FAIL: the bench passed on the mutated RTL"
   exit 1

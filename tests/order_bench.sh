@@ -1,15 +1,11 @@
 #!/bin/sh
-# usage: tests/order_bench.sh [--release-1.1] [RUN ...]
+# usage: tests/order_bench.sh [RUN ...]
 # RTL_FILES replaces the design's file list (a netlist, for example), MODELS the
 # cell and macro models, ORDER_BENCH_BUILD the build folder
 set -u
 cd "$(dirname "$0")/.."
 
-design=design_fix.json
-if [ "${1:-}" = "--release-1.1" ]; then
-  design=design.json
-  shift
-fi
+design=design.json
 runs=${*:-"slot_reuse timer_minus_1 timer_minus_1_short timer_at timer_plus_1 timer_plus_1_long timer_plus_223
   timer_plus_224 vblank_edge cut_pending cut_running frame_mark"}
 build=${ORDER_BENCH_BUILD:-build/order_bench}/$(basename "$design" .json)

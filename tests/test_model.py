@@ -919,3 +919,43 @@ def test_later_line_171_ends_timer_lines(window_size):
     assert all(w.flagged for words in b.values() for w in words)
     assert model.status.format_error
     assert model.status.hist_valid == [False, False]
+
+
+DROPPED_AFTER_CUT = {3: [], 5: [0], 7: [0, 1]}
+
+
+@pytest.mark.parametrize("window_size", [3, 5, 7])
+def test_dropped_rows_leave_hist_valid(window_size):
+    # S0's timer lines are still out when Sc cuts the one-line Sa, so Sc drops
+    # its first rows and must not set f0, or Sd reads them from memory
+    config = Config(window_size=window_size)
+    h = config.half
+    period = COLUMNS + 8
+    starts = [16, 16 + COLUMNS] + [16 + COLUMNS + period * k for k in range(1, LINES - 2)]
+    starts.append(starts[-1] + 30000)
+    first = [(start, row == 0, row == 0, FLAT[0][row]) for row, start in enumerate(starts)]
+    t = starts[-1]
+    single = subframe_lines(t + 524, 1, 1)
+    third = subframe_lines(t + 756, 0, LINES)
+    fourth = subframe_lines(third[-1][0] + (h + 2) * period, 1, LINES)
+    stream = lines_stream(first + single + third + fourth)
+
+    # memory as a clean pair of the same scene left it before the reset
+    before = run(flat_stream(2, window_size=window_size), config).history_word(0, 0)
+    model = run(stream, config, memory_fill=before)
+    other = run(stream, config, memory_seed=5)
+
+    dropped = DROPPED_AFTER_CUT[window_size]
+    assert flagged_rows(model, 0) == list(range(LINES))
+    assert lines_of(model, 1) == {}
+    assert [(index, row) for index, row, _ in model.dropped if index == 2] == [(2, row) for row in dropped]
+    assert sorted(lines_of(model, 2)) == list(range(len(dropped), LINES))
+    assert flagged_rows(model, 2) == []
+
+    d = lines_of(model, 3)
+    assert sorted(d) == list(range(LINES))
+    assert flagged_rows(model, 3) == []
+    assert model.status.hist_valid == [not dropped, True]
+    assert all(w.invalid and w.depth == 0 for r in dropped for w in d[r])
+    assert [(w.data, w.subframe_index, w.row, w.column) for w in model.outputs] == \
+        [(w.data, w.subframe_index, w.row, w.column) for w in other.outputs]

@@ -1,7 +1,6 @@
 #!/bin/sh
 # usage: tests/xcheck.sh [--x-input]
-# --x-input drives ring_in_valid unknown after reset, so the check must fail;
-# XCHECK_FIX=1 takes the patched frame timing of release 1.2 in place of rtl/'s
+# --x-input drives ring_in_valid unknown after reset, so the check must fail
 set -u
 cd "$(dirname "$0")/.."
 
@@ -39,15 +38,6 @@ done
 # Icarus does not read the RTL's SystemVerilog, so Yosys elaborates it into
 # plain Verilog with the hierarchy kept; the kit models stay as they are
 sources=$(ls rtl/*.sv | grep -v paua_tdn_pkg.sv | tr "\n" " ")
-if [ "${XCHECK_FIX:-0}" = 1 ]; then
-  if [ ! -f build/fix/rtl/frame_timing.sv ]; then
-    echo "XCHECK FAIL: missing build/fix/rtl/frame_timing.sv (make fix-rtl)"
-    exit 1
-  fi
-  sources=$(echo "$sources" | sed "s|rtl/frame_timing.sv|build/fix/rtl/frame_timing.sv|")
-  build=build/tb/xcheck_fix
-  mkdir -p "$build"
-fi
 # XCHECK_DESIGN names a design file whose list replaces rtl/'s (design_100.json for release 2.0)
 if [ -n "${XCHECK_DESIGN:-}" ]; then
   sources=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("paua_tdn_pkg.sv")))' "$XCHECK_DESIGN") || {

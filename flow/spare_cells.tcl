@@ -7,20 +7,20 @@ set core [$block getCoreArea]
 
 # the spare flops become sinks of the tree only while pix_clk still drives its registers directly
 if {[$block findInst clock_trunk_root] ne "NULL"} {
-  error "spare_cells_100: the clock trunk is built already"
+  error "spare_cells: the clock trunk is built already"
 }
 set clock_port [$block findBTerm pix_clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-  error "spare_cells_100: no pix_clk port with a net"
+  error "spare_cells: no pix_clk port with a net"
 }
 set clock_net [$clock_port getNet]
 if {[$clock_net getName] ne "pix_clk" || [$clock_net getFirstOutput] ne "NULL"} {
-  error "spare_cells_100: the pix_clk port drives [$clock_net getName] through a cell, not the net the clock trunk starts from"
+  error "spare_cells: the pix_clk port drives [$clock_net getName] through a cell, not the net the clock trunk starts from"
 }
 
 # dump for the plan
-set dump $::env(OBJECTS_DIR)/spare_dump_100.txt
-set plan $::env(OBJECTS_DIR)/spare_plan_100.tcl
+set dump $::env(OBJECTS_DIR)/spare_dump.txt
+set plan $::env(OBJECTS_DIR)/spare_plan.tcl
 set out [open $dump w]
 set site [[lindex [$block getRows] 0] getSite]
 puts $out [list units $units]
@@ -42,7 +42,7 @@ foreach blockage [$block getBlockages] {
   puts $out [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 close $out
-puts [exec python3 $::env(FLOW_DIR)/spare_plan_100.py $dump $plan]
+puts [exec python3 $::env(FLOW_DIR)/spare_plan.py $dump $plan]
 
 set before {}
 foreach inst [$block getInsts] {
@@ -57,7 +57,7 @@ proc spare_cell {name master x y} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
-    error "spare_cells_100: no cell $master"
+    error "spare_cells: no cell $master"
   }
   set inst [odb::dbInst_create $block $cell $name]
   set units [$block getDbUnitsPerMicron]
@@ -100,7 +100,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$corridor_x0 eq ""} {
-  error "spare_cells_100: no history bank on the south core edge"
+  error "spare_cells: no history bank on the south core edge"
 }
 set corridor {}
 foreach blockage [$block getBlockages] {
@@ -110,7 +110,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 if {[llength $corridor] != 1} {
-  error "spare_cells_100: expected one placement blockage over the corridor, found [llength $corridor]"
+  error "spare_cells: expected one placement blockage over the corridor, found [llength $corridor]"
 }
 set corridor [lindex $corridor 0]
 set corridor_box [$corridor getBBox]
@@ -138,7 +138,7 @@ proc corridor_site {block master x y} {
     }
   }
   if {$best eq ""} {
-    error "spare_cells_100: no row under [$master getName] at $x $y"
+    error "spare_cells: no row under [$master getName] at $x $y"
   }
   return $found
 }
@@ -166,7 +166,7 @@ foreach bterm [$block getBTerms] {
 }
 set depth_pins [llength $ports]
 if {$depth_pins != 36} {
-  error "spare_cells_100: expected 36 depth ports, found $depth_pins"
+  error "spare_cells: expected 36 depth ports, found $depth_pins"
 }
 set ::corridor_cells {}
 set pitch 2.88
@@ -190,7 +190,7 @@ set boxes {}
 foreach inst $::corridor_cells {
   set box [$inst getBBox]
   if {[$box xMin] < $corridor_x0 || [$box xMax] > $corridor_x1 || [$box yMin] < $corridor_y0 || [$box yMax] > $corridor_y1} {
-    error "spare_cells_100: [$inst getName] lies outside the corridor"
+    error "spare_cells: [$inst getName] lies outside the corridor"
   }
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
 }
@@ -202,7 +202,7 @@ foreach inst [$block getInsts] {
   foreach other $boxes {
     lassign $other x0 y0 x1 y1 name
     if {$name ne [$inst getName] && [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-      error "spare_cells_100: $name overlaps [$inst getName]"
+      error "spare_cells: $name overlaps [$inst getName]"
     }
   }
 }
@@ -238,7 +238,7 @@ foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
     incr pieces
   }
 }
-puts [format "spare_cells_100: %d corridor buffers from %.2f um, %d ties, FIRM; corridor blockage cut into %d pieces" \
+puts [format "spare_cells: %d corridor buffers from %.2f um, %d ties, FIRM; corridor blockage cut into %d pieces" \
   $depth_pins $first $ties $pieces]
 
 # only the group cells are legalized
@@ -275,7 +275,7 @@ foreach box $boxes inst $::corridor_cells {
   }
 }
 if {[llength $moved]} {
-  error "spare_cells_100: [llength $moved] cells moved, first [lrange $moved 0 9]"
+  error "spare_cells: [llength $moved] cells moved, first [lrange $moved 0 9]"
 }
 
 set farthest 0
@@ -295,5 +295,5 @@ foreach iterm [$clock_net getITerms] {
     incr flops
   }
 }
-puts [format "spare_cells_100: %d group cells and %d corridor cells, %d spare flops on %s; legalization moved %s %.1f um" \
+puts [format "spare_cells: %d group cells and %d corridor cells, %d spare flops on %s; legalization moved %s %.1f um" \
   $group_cells [llength $::corridor_cells] $flops [$clock_net getName] $farthest_name [expr {$farthest / double($units)}]]

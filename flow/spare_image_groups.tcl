@@ -10,9 +10,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $spares]} {
-  error "spare_image_100: no spare cells in $::env(ROUTED_ODB)"
+  error "spare_image_groups: no spare cells in $::env(ROUTED_ODB)"
 }
-puts "spare_image_100: [llength $spares] spare and tie cells"
+puts "spare_image_groups: [llength $spares] spare and tie cells"
 
 gui::show {
   gui::set_display_controls "Nets/*" visible false
