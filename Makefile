@@ -293,7 +293,7 @@ checks: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS100)/6_final.gds
 
 # each check is a target of its own, so that under -k one that fails does not stop the others
 CHECKS14 = spare-report-14 spare-pool-14 clock-14 clock-eco-14 scan-14 order-14 scan-eco-14 order-eco-14 \
-  xcheck floorplan-14 floorplan-eco-14
+  xcheck floorplan-14 floorplan-eco-14 window-bench
 .PHONY: checks-14 $(CHECKS14)
 
 checks-14: $(ECO_RESULTS)/6_final.gds
@@ -336,7 +336,7 @@ floorplan-eco-14:
 	./tests/check_floorplan.py --self-test --eco $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
 
 CHECKS100 = spare-report-100 spare-pool-100 clock-100 clock-eco-100 scan-100 order-100 scan-eco-100 \
-  order-eco-100 xcheck-100 floorplan-100 floorplan-eco-100 history-assertion
+  order-eco-100 xcheck-100 floorplan-100 floorplan-eco-100 history-assertion window-bench-100
 .PHONY: checks-100 $(CHECKS100)
 
 checks-100: $(ECO_RESULTS100)/6_final.gds
@@ -402,6 +402,19 @@ order-bench-netlist:
 cases-check:
 	python3 tests/check_cases.py --jobs 4
 
+# the RTL at each window size that the specification allows: the cases whose fault shows at that
+# size, on the locked bench, the subframe-order bench or the status bench (tests/window_bench.sh)
+.PHONY: window-bench window-bench-100
+window-bench:
+	tests/window_bench.sh 3 status/short_row status/late_line frame_mark_config
+	tests/window_bench.sh 5 window5/dropped_rows
+	tests/window_bench.sh 7 window7/dropped_rows window7/frame_mark_config status/late_line
+
+window-bench-100:
+	tests/window_bench.sh --release-2.0 3 status/short_row status/late_line frame_mark_config_100
+	tests/window_bench.sh --release-2.0 5 order/window5/cut_timer_read window5/dropped_rows_100
+	tests/window_bench.sh --release-2.0 7 window7/dropped_rows_100 window7/frame_mark_config_100 status/late_line
+
 # checks that CI runs on every landing
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -423,7 +436,7 @@ check-floorplan: $(PLACED)
 early: $(PLACED)
 	$(SIGNOFF) --early $< -j $(THREADS) --out build/signoff/early
 
-function: test-model xcheck bench order-bench
+function: test-model xcheck bench order-bench window-bench
 
 layout: check-floorplan scan-shift early
 
@@ -436,7 +449,7 @@ bench-100:
 xcheck-100:
 	XCHECK_DESIGN=design_100.json bash tests/xcheck.sh
 
-function-100: test-model cases-check bench-100 order-bench-100 xcheck-100 history-assertion
+function-100: test-model cases-check bench-100 order-bench-100 xcheck-100 history-assertion window-bench-100
 
 PLACED100 ?= $(RESULTS100)/3_place.odb
 
@@ -464,6 +477,7 @@ ci:
 bench-14:
 	$(SIGNOFF) --only lock,design,bench -j 2 --out build/signoff/function_14
 	bash tests/xcheck.sh
+	$(MAKE) --no-print-directory window-bench
 
 # timing triage of the newest database, in both sign-off modes
 timing:

@@ -136,4 +136,15 @@ plusargs = [
   "+test=format_error +first_read=2",
   "+test=complete_subframe",
   "+test=frame_marks",
+  "+test=short_row",
+  "+test=late_line",
+]
+
+# the locked bench on cases made after its own run list
+[[extra_bench]]
+top = "paua_tdn_tb"
+files = ["tb/paua_tdn_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=frame_mark_config_100",
 ]

@@ -11,22 +11,29 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tests"))
 
-from gen_cases import PIX_PERIOD_NS, case_names, grade_suffix  # noqa: E402
+from gen_cases import PIX_PERIOD_NS, case_names, grade_suffix, window_folder  # noqa: E402
+from gen_order_cases import run_makers  # noqa: E402
 
-# the 87.5 MHz set and the 100 MHz set
+# the 87.5 MHz set and the 100 MHz set, at each window size
 PERIODS = (PIX_PERIOD_NS, 10.0)
+WINDOWS = (3, 5, 7)
 
-# folders under tests/cases that another generator writes, or that hold hand-written inputs
-OTHER_FOLDERS = {"order": "tests/gen_order_cases.py", "mutants": "tests/history_assertion.sh, written by hand"}
+# runs of the subframe-order bench, and folders under tests/cases that hold hand-written inputs
+ORDER = "order"
+OTHER_FOLDERS = {"mutants": "tests/history_assertion.sh, written by hand"}
 
 
-def generate(period, name, out):
+def generate(period, window, name, out):
     # one thread a process, since the machine is shared
     environment = dict(os.environ, OMP_NUM_THREADS="1", OPENBLAS_NUM_THREADS="1", MKL_NUM_THREADS="1")
-    command = [sys.executable, os.path.join(ROOT, "tests", "gen_cases.py"), "--period-ns", repr(period), "--out", out,
-               name]
+    if period is None:
+        command = [sys.executable, os.path.join(ROOT, "tests", "gen_order_cases.py"), "--window", str(window), "--out",
+                   out, name]
+    else:
+        command = [sys.executable, os.path.join(ROOT, "tests", "gen_cases.py"), "--period-ns", repr(period),
+                   "--window", str(window), "--out", out, name]
     result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True)
-    return period, name, result
+    return period, window, name, result
 
 
 def digests(folder):
@@ -115,16 +122,20 @@ def main():
     started = time.monotonic()
     problems = []
 
-    # regenerate both sets
+    # regenerate both sets and the order runs
     sets = {period: os.path.join(arguments.out, f"{period:g}ns") for period in PERIODS}
-    for out in sets.values():
+    order = os.path.join(arguments.out, ORDER)
+    for out in list(sets.values()) + [order]:
         shutil.rmtree(out, ignore_errors=True)
-    jobs = [(period, name, out) for period, out in sets.items() for name in case_names(period)]
+    jobs = [(period, window, name, out) for period, out in sets.items() for window in WINDOWS
+            for name in case_names(period, window)]
+    jobs += [(None, window, name, order) for window in WINDOWS for name in run_makers(window)]
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        for period, name, result in pool.map(lambda job: generate(*job), jobs):
+        for period, window, name, result in pool.map(lambda job: generate(*job), jobs):
             if result.returncode != 0:
                 lines = (result.stderr or result.stdout).strip().splitlines()
-                problems.append(f"gen_cases.py --period-ns {period:g} {name} failed: {lines[-1] if lines else 'no output'}")
+                generator = "gen_order_cases.py" if period is None else f"gen_cases.py --period-ns {period:g}"
+                problems.append(f"{generator} --window {window} {name} failed: {lines[-1] if lines else 'no output'}")
             for line in result.stdout.splitlines():
                 if "margin" in line or "frame mark" in line:
                     print(f"{period:g} ns: {line}")
@@ -137,21 +148,29 @@ def main():
         problems.append(f"self-test: {relative(reference)} was not generated")
 
     # every generated folder against its committed copy
-    expected = set(OTHER_FOLDERS)
+    expected = {"": set(OTHER_FOLDERS)}
     compared = 0
-    for period, out in sets.items():
-        for name in case_names(period):
-            folder = name + grade_suffix(period)
-            expected.add(folder)
-            found, count = compare(os.path.join(out, folder), os.path.join(arguments.committed, folder))
-            problems.extend(found)
-            compared += count
-    if os.path.isdir(arguments.committed):
-        for entry in sorted(os.listdir(arguments.committed)):
-            if entry not in expected:
-                problems.append(f"{relative(arguments.committed)}/{entry} is made by neither set")
-    else:
-        problems.append(f"{relative(arguments.committed)} is missing")
+    folders = [(out, os.path.join(window_folder(window), name + grade_suffix(period))) for period, out in sets.items()
+               for window in WINDOWS for name in case_names(period, window)]
+    folders += [(arguments.out, os.path.join(ORDER, window_folder(window), name)) for window in WINDOWS
+                for name in run_makers(window)]
+    for out, folder in folders:
+        parent, entry = os.path.split(folder)
+        expected.setdefault(parent, set()).add(entry)
+        while parent:
+            parent, entry = os.path.split(parent)
+            expected.setdefault(parent, set()).add(entry)
+        found, count = compare(os.path.join(out, folder), os.path.join(arguments.committed, folder))
+        problems.extend(found)
+        compared += count
+    for parent, entries in sorted(expected.items()):
+        committed = os.path.join(arguments.committed, parent)
+        if not os.path.isdir(committed):
+            problems.append(f"{relative(committed)} is missing")
+            continue
+        for entry in sorted(os.listdir(committed)):
+            if entry not in entries:
+                problems.append(f"{relative(os.path.join(committed, entry))} is made by neither set")
     if compared == 0:
         problems.append("no file was compared")
 

@@ -50,6 +50,13 @@ SWEEP_STEPS = 48
 STATUS_CHANGES = 12
 STATUS_OFFSETS = 8
 
+# a frame cut by the frame mark that applies a new residual limit
+CONFIG_CUT_LINES = 100
+
+# a subframe whose line 171 comes this long after line 170, and a one-line subframe this long after it
+SLOW_LAST_LINE = 30000
+SINGLE_LINE_DELAY = 300
+
 # a frame cut after two lines, then a subframe whose line 0 is short
 CUT_LINES = 2
 CUT_FIRST_PIXELS = 100
@@ -102,10 +109,11 @@ class CaseError(Exception):
 
 
 class Case:
-    def __init__(self, name, figures=False, bank_ends=False, memory_seed=1):
+    def __init__(self, name, figures=False, bank_ends=False, memory_seed=1, mixed_periods=False):
         self.memory_fill = MEMORY_FILL
         self.name = name
         self.figures = figures
+        self.mixed_periods = mixed_periods
         self.bank_ends = bank_ends
         self.pixel = []
         self.taps = []
@@ -296,8 +304,10 @@ class Case:
             self.truth_subframes.add(index)
         return index
 
-    def vblank(self, periods=HALF + 1):
+    def vblank(self, periods=None):
         # from the end of the last line to the start of the next subframe
+        if periods is None:
+            periods = HALF + 1
         self.idle(periods * PERIOD + HBLANK)
 
     # ring side
@@ -460,7 +470,7 @@ class Case:
             raise CaseError(f"{self.name}: alternatives still open at the end")
         for model in self.models:
             model.flush()
-        self.idle(3 * PERIOD)
+        self.idle((HALF + 2) * PERIOD)
         self.idle_until(max(self.step, int(self.ring_time) + 64))
         self.pixel.append(PIXEL_END << 60)
         self.ring.append(RING_END << 60)
@@ -543,10 +553,14 @@ class Case:
             position = end
         self.line_records = lines
 
-    def _anchor(self, index, row, count_lines):
+    def _anchor(self, index, row, count_lines, timer_start=None):
         key = (index, row + HALF)
         if key in self.line_starts:
             return self.line_starts[key] + HALF
+
+        # a later line or cut can start a complete subframe's timer line before its own time
+        if timer_start is not None:
+            return timer_start + HALF
         n = count_lines
         if n == LINES:
             period = self.line_starts[(index, n - 1)] - self.line_starts[(index, n - 2)]
@@ -604,9 +618,18 @@ class Case:
         # latency bound from the own pixel holds only on the regular timing
         if row + HALF >= count_lines and count_lines < LINES:
             period = 0
+
+        # where the line period changes inside a window, the longest period of the lines that enter it gives the
+        # bound, and no timer line has one
+        if self.mixed_periods:
+            entering = [self.line_starts.get((index, k)) for k in range(row, row + HALF + 1)]
+            if first.timer_start is not None or None in entering:
+                period = 0
+            else:
+                period = max(later - earlier for earlier, later in zip(entering, entering[1:]))
         return {
             "mode": mode,
-            "anchor": self._anchor(index, row, count_lines),
+            "anchor": self._anchor(index, row, count_lines, first.timer_start),
             "own_start": own_start,
             "count": count,
             "row": row,
@@ -1370,6 +1393,66 @@ def case_cut_timer():
     return case
 
 
+def case_frame_mark_config():
+    case = Case("frame_mark_config")
+    case.power_up({0x09: 0x0FFF})
+    taps = still_scene(5, seed=37)
+    stream(case, taps[:4])
+
+    # the new residual limit waits for a frame mark that cuts the next frame 8 clocks after its last pixel
+    case.vblank()
+    case.subframe(taps[4], frame=True, lines=CONFIG_CUT_LINES, hooks={20: lambda c: c.ring_write(0x09, 0x0000)})
+    case.idle(HBLANK)
+    case.expect_subframe(case.subframe(taps[4], frame=True, lines=8), flagged=True)
+    case.vblank()
+    case.finish()
+    row = CONFIG_CUT_LINES - 1 - HALF
+    case.notes.append("RESIDUAL_LIMIT is 4095 for two frames. It is written 0 during the third frame, whose frame mark")
+    case.notes.append(f"comes {HBLANK} clocks after the last pixel of line {CONFIG_CUT_LINES - 1}, so the last words "
+                      f"of row {row} are made before the mark")
+    case.notes.append("and leave after it, still with the limit of 4095.")
+    return case
+
+
+def case_dropped_rows():
+    case = Case("dropped_rows", mixed_periods=True)
+    case.power_up()
+    taps = still_scene(4, seed=43)
+
+    # history of every row written before a pixel reset
+    case.subframe(taps[0], frame=True)
+    case.vblank()
+    case.pixel_reset_assert()
+    case.idle(40)
+    case.pixel_reset_release()
+    case.idle_until(case.config_ready + 2 * PERIOD)
+
+    # S0 is flagged whole by its line 1 without blanking, and its timer lines wait for a line 171 that comes late
+    case.subframe(taps[0], frame=True, gaps={1: 0, LINES - 1: SLOW_LAST_LINE - COLUMNS})
+    case.idle(SINGLE_LINE_DELAY)
+    case.subframe(taps[1], lines=1)
+
+    # Sc cuts the one-line subframe, and its first rows give way to S0's timer lines
+    case.idle(HBLANK)
+    third = case.subframe(taps[2])
+    case.vblank()
+    case.subframe(taps[3])
+    case.finish()
+    dropped = sorted(row for index, row, _ in case.model.dropped if index == third)
+    if not dropped:
+        raise CaseError("dropped_rows: no row of the third subframe gives way")
+    case.notes.append("After a complete f0 subframe and a pixel reset, an f0 subframe S0 flagged whole by its line 1 "
+                      "without blanking")
+    case.notes.append(f"has its line 171 {SLOW_LAST_LINE} clocks after line 170. A one-line f1 subframe follows "
+                      f"{SINGLE_LINE_DELAY} clocks after")
+    case.notes.append(f"line 171, and the mark of an f0 subframe Sc cuts it {HBLANK} clocks later. Sc drops rows "
+                      f"{', '.join(map(str, dropped))} while")
+    case.notes.append("S0's timer lines are out, so it must not set hist_valid[0], and the complete f1 subframe after "
+                      "it must not")
+    case.notes.append("read frequency-0 history from before the reset.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "pix_reset": case_pix_reset,
@@ -1390,8 +1473,23 @@ GRADE_CASES = {
 }
 
 
-def case_names(period_ns):
-    return list(CASES) + (list(GRADE_CASES) if grade_suffix(period_ns) else [])
+# cases of both grades at the window sizes named
+WINDOW_CASES = {
+    "frame_mark_config": (case_frame_mark_config, (3, 7)),
+    "dropped_rows": (case_dropped_rows, (5, 7)),
+}
+
+
+def case_names(period_ns, window=3):
+    names = [name for name, (_, windows) in WINDOW_CASES.items() if window in windows]
+    if window == 3:
+        names = list(CASES) + (list(GRADE_CASES) if grade_suffix(period_ns) else []) + names
+    return names
+
+
+def window_folder(window):
+    # the 3x3 cases stay at the top of the case folder
+    return "" if window == 3 else f"window{window}"
 
 
 def check_bank_ends(case):
@@ -1418,19 +1516,26 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--period-ns", type=float, default=PIX_PERIOD_NS,
                         help="pixel clock period in ns; any other than 11.428 adds _MHZ to the case names")
+    parser.add_argument("--window", type=int, choices=(3, 5, 7), default=3,
+                        help="window size; cases of 5 and 7 go to windowW/ under --out")
     arguments = parser.parse_args()
-    available = case_names(arguments.period_ns)
+    available = case_names(arguments.period_ns, arguments.window)
     names = arguments.cases or available
     for name in names:
         if name not in available:
-            parser.error(f"no case {name} at {arguments.period_ns:g} ns")
-    global MEMORY_FILL, STEPS_PER_RING_CYCLE, BENCH_PERIOD_NS, COMMAND
+            parser.error(f"no case {name} at {arguments.period_ns:g} ns and window {arguments.window}")
+    global MEMORY_FILL, STEPS_PER_RING_CYCLE, BENCH_PERIOD_NS, COMMAND, WINDOW_SIZE, HALF
     STEPS_PER_RING_CYCLE = RING_PERIOD_NS / arguments.period_ns
     BENCH_PERIOD_NS = arguments.period_ns
+    WINDOW_SIZE = arguments.window
+    HALF = (WINDOW_SIZE - 1) // 2
     suffix = grade_suffix(arguments.period_ns)
     if suffix:
         COMMAND = f"tests/gen_cases.py --period-ns {arguments.period_ns:g}"
-    makers = {**CASES, **GRADE_CASES}
+    if WINDOW_SIZE != 3:
+        COMMAND += f" --window {WINDOW_SIZE}"
+    out = os.path.join(arguments.out, window_folder(WINDOW_SIZE))
+    makers = {**CASES, **GRADE_CASES, **{name: maker for name, (maker, _) in WINDOW_CASES.items()}}
     for name in names:
         MEMORY_FILL = None
         case = makers[name]()
@@ -1445,10 +1550,11 @@ def main():
         if [line.get("alternatives") for line in other.line_records] != [line.get("alternatives") for line in case.line_records]:
             raise CaseError(f"{name}: output depends on the history contents from before reset")
 
-        sizes = case.write(os.path.join(arguments.out, name + suffix))
-        print(f"{name + suffix}: {sizes['steps']} clocks, {sizes['lines']} line records, {sizes['words']} words")
+        shown = os.path.join(window_folder(WINDOW_SIZE), name + suffix)
+        sizes = case.write(os.path.join(out, name + suffix))
+        print(f"{shown}: {sizes['steps']} clocks, {sizes['lines']} line records, {sizes['words']} words")
         for label, clocks in case.margins.items():
-            print(f"{name + suffix}: {label} {clocks:.1f} clocks")
+            print(f"{shown}: {label} {clocks:.1f} clocks")
 
 
 if __name__ == "__main__":

@@ -9,6 +9,9 @@ module status_resend_tb;
   localparam int RING_HALF_PERIOD_NS = 20;
   localparam real RING_PHASE_NS = 7.3;
   localparam int WATCHDOG_CLOCKS = 80000;
+  localparam int LATE_LINE = 170;
+  localparam int LATE_LINE_PIXELS = 61;
+  localparam int SHORT_ROW = 10;
 
   localparam logic [7:0]  NODE_ADDRESS = 8'h21;
   localparam logic [6:0]  REG_ID = 7'h00;
@@ -127,6 +130,33 @@ module status_resend_tb;
     $display("error: watchdog expired after %0.1f ns", $realtime);
     $display("BENCH FAIL");
     $finish;
+  end
+
+  // depth ports: the marks are low whenever depth_valid is low
+  int unsigned line_words = 0;
+  int unsigned one_word_lines = 0;
+  logic        marks_held = 1'b0;
+
+  always @(negedge pix_clk) begin
+    if (!pix_rst_n) begin
+      line_words = 0;
+      marks_held = 1'b0;
+    end else if (depth_valid) begin
+      if (depth_line_start) begin
+        if (line_words == 1) one_word_lines++;
+        line_words = 0;
+      end
+      line_words++;
+      marks_held = 1'b0;
+    end else begin
+      if (line_words == 1) one_word_lines++;
+      line_words = 0;
+      if ((depth_line_start || depth_subframe_start || depth_frame_start) && !marks_held) begin
+        fail($sformatf("marks line/subframe/frame %b%b%b with depth_valid low", depth_line_start,
+                       depth_subframe_start, depth_frame_start));
+        marks_held = 1'b1;
+      end
+    end
   end
 
   // ring edges, counted from the start
@@ -400,6 +430,37 @@ module status_resend_tb;
     $display("%0d status changes read back on ring edge %0d after their frame marks", CHANGES, CHANGE_EDGE);
   endtask
 
+  // short input lines, each a format error whose outcome is specified, at the built window size
+  task automatic check_short_lines();
+    logic [15:0] value;
+    int unsigned half;
+
+    ring_read(REG_ID, value);
+    half = (int'(value[7:0]) - 1) / 2;
+    $display("window %0d", value[7:0]);
+
+    // line SHORT_ROW with h + 1 pixels makes output row SHORT_ROW - h of a single word
+    if (test_name == "short_row") begin
+      for (int unsigned row = 0; row <= SHORT_ROW + 1; row++) begin
+        pixel_line(row, row == SHORT_ROW ? half + 1 : COLUMNS, row == 0, row == 0);
+        pixel_idle(BLANKING);
+      end
+      pixel_idle(2 * (COLUMNS + BLANKING));
+      $display("output lines of one word: %0d", one_word_lines);
+      if (one_word_lines == 0) fail("no output line of one word");
+    end
+
+    // a line 170 of an odd number of pixels starts the first timer line while line 171 still enters
+    if (test_name == "late_line") begin
+      for (int unsigned row = 0; row < ROWS; row++) begin
+        pixel_line(row, row == LATE_LINE ? LATE_LINE_PIXELS : COLUMNS, row == 0, row == 0);
+        pixel_idle(BLANKING);
+      end
+      pixel_idle((half + 2) * (COLUMNS + BLANKING));
+    end
+    ring_wait_for(REG_STATUS, 16'hFFFF, 16'h0101, TRANSFER_CLOCKS, "STATUS after a short line", value);
+  endtask
+
   // test
   initial begin
     logic [15:0] value;
@@ -409,7 +470,8 @@ module status_resend_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("first_read=%d", first_read));
     void'($value$plusargs("period_ns=%f", pix_period_ns));
-    if (test_name != "format_error" && test_name != "complete_subframe" && test_name != "frame_marks") begin
+    if (test_name != "format_error" && test_name != "complete_subframe" && test_name != "frame_marks" &&
+        test_name != "short_row" && test_name != "late_line") begin
       $display("error: unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -438,6 +500,10 @@ module status_resend_tb;
 
     if (test_name == "frame_marks") begin
       check_changes();
+      finish_run();
+    end
+    if (test_name == "short_row" || test_name == "late_line") begin
+      check_short_lines();
       finish_run();
     end
 
