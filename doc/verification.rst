@@ -57,7 +57,10 @@ run                  what it checks
 
 The RTL also asserts that at most one history bank is enabled in any
 clock, that at most one history write waits, and that every odd slot
-follows its even slot. A failed assertion fails the run.
+that writes follows an unflagged even slot of the same word. A failed
+assertion fails the run. The pair assertion also fires on a gap inside a
+line, which is forbidden input, because the odd slot then writes without
+its even half.
 
 ``tests/xcheck.sh`` simulates the RTL in Icarus with four-state values
 from power-up through both resets and checks that no control output is
@@ -123,7 +126,7 @@ Only the last line period of ``A`` is long, since the timer measures that
 one alone. The bench checks every word of both subframes with its marks
 and its clock against the model, and reads ``STATUS`` over the ring after
 each pair. ``tests/order_bench.sh`` builds and runs it (``make
-order-bench``), and ``--release-1.1`` runs it on the frozen RTL.
+order-bench``).
 
 ==========================  ==================================================
 run                         point
@@ -151,8 +154,7 @@ run                         point
 On the release 1.1 RTL ten of the twelve runs fail, every one on
 ``A``'s row 171 (``runs/subframe_order_bench.rst``). On the patched RTL
 all twelve pass, and so do the ten runs of the locked bench.
-``XCHECK_FIX=1 tests/xcheck.sh`` runs the four-state check on the patched
-RTL. ``signoff/paua_tdn_fix.toml`` names the new bench under
+The four-state check ran on the patched RTL as well. ``signoff/paua_tdn_fix.toml`` names the new bench under
 ``[[extra_bench]]``, so coverage and mutants count both benches.
 
 From ``signoff run signoff/paua_tdn_fix.toml --only
@@ -258,8 +260,9 @@ was not issued is flagged. Every bench run carries them. ``make
 history-assertion`` applies ``tests/cases/mutants/history_read_twice.patch``
 (the bank reads on write clocks too) to a copy and runs the subframe-order
 bench, which must stop on the first assertion. The guard against a second
-read is reached by ``cut_timer_100`` alone (below), and the assertion is its
-test.
+read is reached by ``cut_timer_100`` (below) and, at 5x5, by
+``cut_timer_read``, in which the earlier of two reads of one bank is
+withdrawn because its word is flagged.
 
 From ``signoff run signoff/paua_tdn_100.toml --only
 lock,design,bench,coverage,mutants`` on the 2.0 RTL (``make bench-100``,
@@ -479,6 +482,54 @@ subframe's line 1 cuts short, where release 1.2 gave the cut line's last
 word the next word's history. That word is flagged, and the fields that
 differ (confidence and age) are not specified for a flagged word.
 
+Releases 1.4 and 2.1
+--------------------
+
+Five faults of the RTL were found at the ports after release 2.0, and each
+has a test that fails on the RTL before the mend and passes after it. The
+benches build the block at its default window size, so
+``tests/window_bench.sh`` builds a bench on a copy of the RTL whose top
+has ``WINDOW_SIZE`` 3, 5 or 7, for either grade, and runs the named cases
+(``make window-bench`` and ``make window-bench-100``, about a minute
+each, in CI). ``tests/gen_cases.py --window`` and
+``tests/gen_order_cases.py --window`` write the cases of the larger
+windows under ``tests/cases/window5`` and ``tests/cases/window7``, and
+``make cases-check`` now regenerates every window size and the
+subframe-order runs, 361 files in all.
+
+=====================================  ============  ==========================================================
+test                                   window        failure on the RTL before the mend
+=====================================  ============  ==========================================================
+status bench ``short_row``             3             ``marks line/subframe/frame 100 with depth_valid low``
+status bench ``late_line``             3, 7          ``odd slot without its even slot`` (assertion)
+locked bench ``frame_mark_config``     3, 7          ``word (206, 98) is 00018b01, expected 841d8ae0``
+locked bench ``dropped_rows``          5, 7          ``word (0, 0) is 2234d190, expected 0000d181``
+order bench ``cut_timer_read`` (2.0)   5             ``history read not issued for an unflagged word``
+=====================================  ============  ==========================================================
+
+The status bench now checks on every clock of every run that the three
+depth marks are low while ``depth_valid`` is low. ``short_row`` sends a
+line 10 of ``h + 1`` pixels, so output row ``10 - h`` is a single word.
+``late_line`` sends a line 170 of 61 pixels and line 171 eight clocks
+later, and checks only that no assertion fires and the status that
+follows. ``frame_mark_config`` writes ``RESIDUAL_LIMIT`` 0 during a frame
+that an early frame mark cuts after line 99, and every word of the old
+frame before the cut's timer lines is compared. ``dropped_rows`` is the
+input of a pixel reset, a flagged subframe, a one-line subframe and a
+subframe that drops its first output rows while giving way, followed by a
+legal subframe, which must leave invalid, because frequency 0 has no
+history since the reset. ``cut_timer_read`` ends a cut frame's timer line
+with line 2 of a legal frame at 5x5. With its assertions off, the RTL
+before the mend also fails the bench's value check (``word (0, 0) of
+subframe 5 is 0000b141, expected 2214b150``).
+
+The 1.4 configurations name the subframe-order bench and the status bench
+under ``[[extra_bench]]``, as the 2.0 ones do, and both grades run
+``frame_mark_config`` as a further entry of the locked bench, because the
+locked run list of the 87.5 MHz grade is fixed and the 2.0 list holds its
+twelve runs. The model's unit test ``test_dropped_rows_leave_hist_valid``
+drives the ``dropped_rows`` input at 3x3, 5x5 and 7x7.
+
 Known weaknesses
 ----------------
 
@@ -507,8 +558,8 @@ committed test:
   (``no idle clock between output lines at step 1636``), with or without
   the guard. The interface gives the outputs between lines, but it does
   not state that an idle clock must separate two lines.
-* The status bench takes the configuration's approximate 20 ring clocks
-  as the time of one transfer. Its frame-mark bound assumes that eps and
+* The status bench takes the configuration's bound of 20 ring clocks as
+  the time of one transfer. Its frame-mark bound assumes that eps and
   the subframe count change on the same pixel clock, and a design that
   changes them a clock apart would send two transfers and could fail
   ``frame_marks`` within the specification. ``status_latency_100`` rests
@@ -519,7 +570,17 @@ committed test:
   at 11.428 ns only the status bench checks it.
 * No bench resets the ring domain during a status transfer, and the
   accepted-subframe count is checked only after one complete subframe.
-* The argument that only flagged words meet the guard holds at 3x3 and for
-  lines without gaps. A gap inside a line is not a format error, and a
-  scratch case with one fires the unflagged-word assertion on the 2.0 RTL
-  (the 1.2 RTL fails the same input on another assertion).
+* A gap inside a line (forbidden input, not detected) can bring two reads
+  of one bank onto consecutive clocks with both words unflagged, and then
+  the later read is not issued and the unflagged-word assertion fires.
+* ``late_line`` checks only that no assertion fires. On that input the
+  RTL and the model disagree on rows 170 and 171, whose words the
+  specification does not give, and a run of the locked bench on it stops
+  on ``no idle clock between output lines``.
+* ``frame_mark_config`` cuts the frame after line 99. An early frame mark
+  after a complete subframe, as in the input that found the fault, leaves
+  the timer lines' words unspecified, so the locked bench's generator does
+  not take it.
+* ``cut_timer_read`` runs on the subframe-order bench, which keeps the
+  11.428-ns period, because the locked bench rejects the two output lines
+  that then leave back to back.
