@@ -1,14 +1,89 @@
 Releases
 ========
 
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 (87.5 MHz) and 2.1 (100 MHz) mend five faults of the RTL of
+releases 1.3 and 2.0, found at the ports. Both grades now carry the same
+RTL (``rtl/``, with the timer change of release 1.2 in
+``rtl/frame_timing.sv``) apart from the 2.0 history capture
+(``rtl_100/``):
+
+* The depth marks are loaded on the free clock with ``depth_valid``, so
+  they are low on every clock on which ``depth_valid`` is low.
+* The pair assertion checks only odd slots that write, so a short line
+  170 no longer stops a simulation.
+* A subframe that drops an output row while giving way to the timer
+  lines of the subframe before it no longer sets ``hist_valid``
+  (:doc:`spec`, history).
+* The temporal stage's configuration fields switch where the frame mark's
+  own position in the pipeline passes each stage, so an early frame mark
+  no longer changes the old frame's last normal words.
+* At 100 MHz, of two reads of one bank on consecutive clocks the earlier
+  is withdrawn when its word is flagged, so every unflagged word gets its
+  own history read at every window size (:doc:`spec`, 100 MHz grade).
+
+Each grade is a new base from synthesis, with the spare groups and the
+corridor buffers placed before the clock tree, and a south-pin revision
+made on the routed base in metal only. ``make signoff`` builds and signs
+off all four. The flows of releases 1.1 to 1.3 and their ECO scripts are
+no longer built and run at commit 59d51c2.
+
+==========================  =====================================  =========================  ========
+revision                    sign-off configuration                 start                      clock
+==========================  =====================================  =========================  ========
+base, release 1.4           ``signoff/paua_tdn.toml``              synthesis                  11.428 ns
+south-pin, release 1.4      ``signoff/paua_tdn_eco_metal.toml``    1.4 base, metal only       11.428 ns
+base, release 2.1           ``signoff/paua_tdn_100.toml``          synthesis                  10.0 ns
+south-pin, release 2.1      ``signoff/paua_tdn_100_eco.toml``      2.1 base, metal only       10.0 ns
+==========================  =====================================  =========================  ========
+
+The release run was one ``make signoff`` from a clean clone of commit
+918a785, fast-forwarded to ac5f8b4 during placement (the commit adds
+tests and touches no flow input), in an empty build folder at 8 threads
+(``runs/release21.rst``). It gave SIGNOFF PASS on all four revisions with
+``signoff run --record`` and ``lock`` judged. Every own check passed but
+one: the spare report on the 1.4 base, whose spare and tie cells are
+3.03% of its standard cells against the goal of 1% to 3%
+(``signoff/pending``). Release 1.4 is therefore not signed off by the
+project's own definition.
+
+====================================  ==============  ==============  ==============  ==============  =================
+figure                                1.4 base        1.4 south       2.1 base        2.1 south       limit
+====================================  ==============  ==============  ==============  ==============  =================
+setup WNS, slow, max RC (ns)          +0.276          +0.276          +0.002          +0.002          0
+hold WNS, fast, min RC (ns)           +0.032          +0.032          +0.057          +0.057          0
+clock insertion / skew (ns)           2.813/0.549     2.813/0.549     2.940/0.553     2.940/0.553     3.0/0.6
+power / clock network (mW)            92.28/18.19     92.33/18.19     108.06/18.75    108.12/18.75    95/20, 108.5/22.8
+IR drop (%)                           0.131           0.131           0.101           0.101           3
+depth output slack (ns)               +4.53           +2.65           +3.25           +1.46           0
+cells changed in metal                -               0 (77 nets)     -               0 (77 nets)     0
+spare cells, share                    1,952, 3.03%    the same        1,931, 2.45%    the same        1 to 3%
+largest spare distance (um)           244.1           the same        243.1           the same        250
+logic / synthesized cells             45,333/90,312   the same        45,474/90,585   the same        64,000/96,000
+====================================  ==============  ==============  ==============  ==============  =================
+
+The clock figures come from the own clock report on the extracted
+databases (``make clock-14``, ``make clock-100``), the depth slack from
+the sign-off runs at the budget of each revision (4.6 and 6.2 ns). The
+own checks passed on all four revisions apart from the 1.4 spare share:
+the spare report's self-test and the spare pool check, the clock report,
+scan shift through all nine chains with the spare flops skipped, the
+four-state check, the floorplan and ECO checks with their self-tests, the
+subframe-order bench on all four gate netlists (12 of 12 each), the
+history assertion on its mutated RTL, and the window bench of each grade.
+``signoff run --release``, the kit's extra DRC rules and the hand-off
+views were not run on these databases in the release run.
+
 Release 2.0
 -----------
 
 Release 2.0 is the 100 MHz speed grade of the block (``pix_clk`` 10.0 ns),
 a new base closed from synthesis with the function of release 1.2, its
 own spare cells and its own south-pin revision in metal only. Release 1.3
-stays the tapeout database at 87.5 MHz, and ``make signoff-1.3`` still
-builds it. ``make signoff`` now builds release 2.0.
+stayed the tapeout database at 87.5 MHz. Both are built at commit 59d51c2
+(``make signoff-1.3`` and ``make signoff``).
 
 ==========================  =====================================  =========================  ========
 revision                    sign-off configuration                 start                      clock
@@ -88,8 +163,7 @@ Release 1.3 is the tapeout database. One set of base layers carries both
 revisions: those of release 1.1, with spare cells added, and the function
 of release 1.2 and the package revision are each made on them in metal
 only. The function is that of release 1.2. Nothing in the RTL, the patch
-or the benches changes, and ``make signoff-1.2`` and ``make signoff-1.1``
-still build the earlier releases.
+or the benches changes.
 
 ==========================  ===================================  =====================  ========
 revision                    sign-off configuration               start                  function
@@ -233,8 +307,8 @@ a later line that starts while they are out gives way for its whole
 length (:doc:`spec`, early next subframe). Legal input gives the same
 depth stream as release 1.1, clock for clock.
 
-The frozen RTL and flow scripts are unchanged, so ``make gds`` and
-``make eco`` still build the release 1.1 databases. The RTL change is
+The frozen RTL and flow scripts were left unchanged, so that ``make gds``
+and ``make eco`` built the release 1.1 databases. The RTL change is
 ``eco/frame_timing.patch``, applied to a copy, and the layout change is
 ``eco/timer_fix.tcl`` on the routed base (``make fix``), followed by the
 unchanged ``eco/south_pins.tcl`` on the fixed base (``make eco-fix``).

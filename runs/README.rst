@@ -609,3 +609,23 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck)
      - mutants with the locked bench alone 26 of 30, 15 of 20
      - :doc:`release20`
+   * - window bench and mutants, RTL before and after the mend of five faults
+     - 59d51c2 with the patch (before), ac5f8b4 (after)
+     - RTL simulation at 3x3, 5x5 and 7x7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15 of 15 runs fail before, all pass after; mutants 90%/90% (1.4) and 86.7%/90% (2.1)
+     - :doc:`rtl_mend`
+   * - release run of releases 1.4 and 2.1 (``make signoff`` in a clean clone beside the checkout)
+     - 918a785, fast-forwarded to ac5f8b4 (tests only)
+     - all four revisions to GDS; SIGNOFF PASS (29, 30, 29, 30); own checks pass but the 1.4 spare share (3.03%); 3 h 13 min, 38.7 GB summed
+     - 1.4 +0.276, 2.1 +0.002 (max RC)
+     - 0
+     - 1.4 +0.032, 2.1 +0.057 (fast)
+     - 0
+     - 0 (main deck)
+     - 1.4 92.28 mW, 2.1 108.06 mW; insertion 2.813 and 2.940 ns, skew 0.549 and 0.553 ns; 0 cells changed in metal, 77 nets each
+     - :doc:`release21`
