@@ -73,8 +73,10 @@ scan shift through all nine chains with the spare flops skipped, the
 four-state check, the floorplan and ECO checks with their self-tests, the
 subframe-order bench on all four gate netlists (12 of 12 each), the
 history assertion on its mutated RTL, and the window bench of each grade.
-``signoff run --release``, the kit's extra DRC rules and the hand-off
-views were not run on these databases in the release run.
+The hand-off views of all four revisions were written from the run's
+databases after it. The kit's extra DRC rules were not run on them, and
+``signoff run --release`` was started again after a first attempt failed
+only on ``record`` (``runs/release21.rst``).
 
 Release 2.0
 -----------

@@ -115,8 +115,31 @@ cap on the number of groups, or fewer tie cells a group, needs a new run
 from placement, which did not fit into this session. The miss stands in
 ``signoff/pending``.
 
+After the run
+-------------
+
+``make views views-eco views-100 views-eco-100`` wrote the hand-off views
+of all four revisions from the run's databases (GDS, LEF, Liberty at
+three corners, netlist, SPEF at three corners, both modes' SDC and the
+pin plan), and ``make early-100 check-floorplan-100`` passed on its placed
+2.1 base.
+
+A first ``signoff run --release`` of the 1.4 base failed only on
+``record``::
+
+    fail excepted_endpoints: 14122, recorded as 14026 (within 0.02)
+    fail wire_length_um: 4.9333e+06, recorded as 4.6928e+06 (within 9.39e+04)
+    SIGNOFF FAIL paua_tdn (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The clone's ``runs/signoff.csv`` had been set back to commit ac5f8b4, which
+still held the figures of release 1.3, before the run; the figures of
+this run are recorded in commit 6a00a32. The 2.1 run was stopped for the
+same reason, the clone was fast-forwarded to 6a00a32 (documents and
+``runs/signoff.csv`` only), and both ``--release`` runs started again.
+Both were still running when this record was written.
+
 Not run
 -------
 
-The kit's extra DRC rules (``runs/drc_deck.rst``) and ``signoff run
---release`` did not run on the databases of this release.
+The kit's extra DRC rules (``runs/drc_deck.rst``) did not run on the GDS
+of this release.

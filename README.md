@@ -101,7 +101,10 @@ Closed:
 - the south-pin revision of each grade in metal only on its routed base,
   with 0 cells changed and the clock tree kept (`eco/south_pins_metal.tcl`,
   `eco/metal_only.tcl`);
-- the project's own checks on all four revisions (`make checks`);
+- the project's own checks on all four revisions (`make checks`), apart
+  from the 1.4 spare share (below);
+- the hand-off views of all four revisions (`make views views-eco
+  views-100 views-eco-100`), written from the release run's databases;
 - design reviews R1 to R24 (`doc/design_review.rst`).
 
 Open:
@@ -136,8 +139,10 @@ Open:
   1.4 and 2.1. The kit's SRAM macros are black boxes to the deck. No
   sign-off run checks layer density, and the block has no density fill
   (`doc/integration.rst`);
-- the hand-off views (`make views views-eco views-100 views-eco-100`) were
-  not built from the release run's databases in this release;
+- `signoff run --release` of this release was started again after a
+  first attempt failed only on `record`, because the clone's
+  `runs/signoff.csv` held the figures of the earlier releases
+  (`runs/release21.rst`); it was running when this README was written;
 - CI aims at 20 minutes; its last run took 1,221 s, and this release adds
   the window bench (about two minutes of simulation) to it;
 - the design repair on the routed database estimates wires with
