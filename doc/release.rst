@@ -74,9 +74,12 @@ four-state check, the floorplan and ECO checks with their self-tests, the
 subframe-order bench on all four gate netlists (12 of 12 each), the
 history assertion on its mutated RTL, and the window bench of each grade.
 The hand-off views of all four revisions were written from the run's
-databases after it. The kit's extra DRC rules were not run on them, and
-``signoff run --release`` was started again after a first attempt failed
-only on ``record`` (``runs/release21.rst``).
+databases after it, and ``signoff run --release`` gave SIGNOFF PASS (30)
+on both bases, after a first attempt had failed only on ``record``
+against a stale ``runs/signoff.csv`` (``runs/release21.rst``). With the
+locked bench alone the mutants came to 86.7% over all modules and 70%
+(1.4) and 75% (2.1) in control. The kit's extra DRC rules and
+``--release`` on the south-pin revisions were not run.
 
 Release 2.0
 -----------

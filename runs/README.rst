@@ -629,3 +629,13 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck)
      - 1.4 92.28 mW, 2.1 108.06 mW; insertion 2.813 and 2.940 ns, skew 0.549 and 0.553 ns; 0 cells changed in metal, 77 nets each
      - :doc:`release21`
+   * - ``signoff run --release`` on both bases of releases 1.4 and 2.1 (release run's databases)
+     - 6a00a32 (flow inputs of 918a785)
+     - SIGNOFF PASS (30 and 30), after a first attempt failed only on ``record`` against a stale ``runs/signoff.csv``
+     - 1.4 +0.276, 2.1 +0.002
+     - 0
+     - 1.4 +0.032, 2.1 +0.057 (fast)
+     - 0
+     - 0 (main deck)
+     - mutants with the locked bench alone 86.7% and 70% (1.4), 86.7% and 75% (2.1)
+     - :doc:`release21`

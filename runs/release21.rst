@@ -136,7 +136,17 @@ still held the figures of release 1.3, before the run; the figures of
 this run are recorded in commit 6a00a32. The 2.1 run was stopped for the
 same reason, the clone was fast-forwarded to 6a00a32 (documents and
 ``runs/signoff.csv`` only), and both ``--release`` runs started again.
-Both were still running when this record was written.
+Both then passed::
+
+    SIGNOFF PASS paua_tdn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS paua_tdn_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+With the locked bench alone the mutants came to 86.7% over all modules
+on both (survivors 3, 7, 8 and 25 at 1.4, 3, 7, 8 and 11 at 2.1) and to
+70% (1.4) and 75% (2.1) in control logic, against bars of 85% and 70%.
+The control survivors of both include 100, 101 and 107 in the timer
+logic of ``frame_timing.sv``, which only the subframe-order bench
+catches. ``--release`` was not run on the south-pin revisions.
 
 Not run
 -------

@@ -58,8 +58,11 @@ line and branch coverage                     100%, 99.1%   100%, 99.1%   90%
 With all benches, release 1.4 leaves survivors 3, 7 and 8 over all
 modules (registers without reset that are used only behind their valid)
 and 103 and 106 in control, and release 2.1 also survivor 11 (a
-capture-gate enable, ``doc/verification.rst``, release 2.0). The command
-does not list the survivors of the locked bench alone. Release 1.4's
+capture-gate enable, ``doc/verification.rst``, release 2.0). ``signoff
+run --release`` on the release run's bases, which counts the locked bench
+alone, lists 3, 7, 8 and 25 (1.4) or 11 (2.1) over all modules, and 100,
+101 and 107 in the timer logic among the control survivors of both
+(:doc:`release21`). Release 1.4's
 control figure with the locked bench alone is at its bar, so one more
 survivor there would fail a release.
 

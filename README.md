@@ -72,7 +72,7 @@ is at the fast corner with minimum RC. Earlier releases are in
 | size | 64,000 logic cells; 96,000 synthesized | 45,333 logic cells; 90,312 synthesized | the same | 45,474 logic cells; 90,585 synthesized | the same |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 90% (three benches); locked bench alone 86.7%, 70% | the same | 86.7%, 90% (three benches); locked bench alone 86.7%, 75% | the same |
 | coverage | 90% of lines and branches | 100%, 99.1% | the same | 100%, 99.1% | the same |
-| verdict | SIGNOFF PASS | PASS (29) | PASS (30) | PASS (29) | PASS (30) |
+| verdict | SIGNOFF PASS | PASS (29), `--release` PASS (30) | PASS (30) | PASS (29), `--release` PASS (30) | PASS (30) |
 
 ## What is closed and what is open
 
@@ -119,6 +119,8 @@ Open:
 - at a release only the locked bench counts for mutants: release 1.4's
   control figure is 70% against a bar of 70%, and both grades catch 26 of
   30 over all modules (bar 26), so one more survivor would fail a release.
+  The timer survivors 100, 101 and 107 are caught only by the
+  subframe-order bench.
   Survivor 11 of release 2.1 inverts a history bank's capture-gate enable,
   which a zero-delay simulation cannot tell apart (`doc/verification.rst`);
 - the window bench runs the RTL at 5x5 and 7x7; the gate netlists exist
@@ -139,10 +141,10 @@ Open:
   1.4 and 2.1. The kit's SRAM macros are black boxes to the deck. No
   sign-off run checks layer density, and the block has no density fill
   (`doc/integration.rst`);
-- `signoff run --release` of this release was started again after a
-  first attempt failed only on `record`, because the clone's
-  `runs/signoff.csv` held the figures of the earlier releases
-  (`runs/release21.rst`); it was running when this README was written;
+- `signoff run --release` ran on both bases (SIGNOFF PASS, 30 checks
+  each) after a first attempt failed only on `record` against a stale
+  `runs/signoff.csv` in the clone, and was not run on the south-pin
+  revisions (`runs/release21.rst`);
 - CI aims at 20 minutes; its last run took 1,221 s, and this release adds
   the window bench (about two minutes of simulation) to it;
 - the design repair on the routed database estimates wires with
