@@ -203,8 +203,10 @@ event                    outcome
                          ring input is dropped. The pixel domain keeps running on the
                          configuration it has applied.
 ``ring_rst_n`` released  The defaults are sent to the pixel domain and applied at the next
-                         frame mark. Status is sent again. The node takes the first packet
-                         that starts after the release has passed its synchronizer.
+                         frame mark. Status is sent again. After a reset of the ring domain
+                         alone it is readable within 20 ring clocks of the release. The node
+                         takes the first packet that starts after the release has passed
+                         its synchronizer.
 =======================  ===================================================================
 
 A reset is released through a two-stage synchronizer, so the logic behind
