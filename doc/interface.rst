@@ -238,7 +238,12 @@ row-slot reuse at 7x7                       the leaving pixel of a column is rea
 column-sum read-modify-write                one read and one write per column and line, at
                                             least 232 clocks apart
 timer lines against the next subframe       the timer lines only read the row buffer, and the
-                                            first ``h`` lines of a subframe only write it
+                                            first ``h`` lines of a subframe only write it. A
+                                            line that starts with the timer line of the row
+                                            whose slot it takes writes each pixel after the
+                                            timer line has read it
+history read of a flagged word against a    the write goes first and the flagged word's read
+waiting write                               is not issued
 ring write against a frame mark             the whole new configuration applies at this frame
                                             mark if its transfer completed before the mark,
                                             else at the next one

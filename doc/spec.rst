@@ -510,12 +510,19 @@ The row slot of a line advances by one, modulo 7, for each input line. The
 leaving row is the one ``W`` lines back. At 7x7 it shares the slot of the
 entering row, and each of its pixels is read before the entering pixel of
 the same column is written. Timer lines read only, and the first ``h``
-lines of the next subframe only write, so the two can run together.
+lines of the next subframe only write, so the two can run together. A
+later line that starts on the clock on which the timer line of the row
+whose slot it takes starts writes each pixel one clock late, after the
+timer line has read that column, and so does a line that follows such a
+line on the next clock.
 
 A column is read and written once a line, at least 232 clocks apart, so
 the read-modify-write of the column sums has no hazard. A history word is
 read and written once a subframe, so a read never meets a pending write of
-the same word.
+the same word. A write that meets a read waits one clock. While a write
+waits, the history read of a flagged word is not issued, so timer lines and
+lines of one clock that request reads on consecutive clocks never hold
+back the write of an unflagged word.
 
 Only the addressed history bank has its memory enable asserted. A bank's
 ``A_MEN``, ``A_WEN`` and ``A_REN`` registers and its read-select register

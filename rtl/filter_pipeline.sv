@@ -95,6 +95,7 @@ module filter_pipeline #(
   logic       enter_valid;
   logic [7:0] enter_column;
   logic [2:0] enter_slot;
+  logic       enter_late;
   logic       enter_first_row;
   logic       enter_leave;
   logic       centre_valid;
@@ -132,6 +133,7 @@ module filter_pipeline #(
     .enter_valid              (enter_valid),
     .enter_column             (enter_column),
     .enter_slot               (enter_slot),
+    .enter_late               (enter_late),
     .enter_first_row          (enter_first_row),
     .enter_leave              (enter_leave),
     .centre_valid             (centre_valid),
@@ -153,7 +155,9 @@ module filter_pipeline #(
   logic [27:0] read_word_even;
   logic [27:0] read_word_odd;
 
-  row_buffer u_row_buffer (
+  row_buffer #(
+    .WINDOW_SIZE (WINDOW_SIZE)
+  ) u_row_buffer (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
@@ -164,6 +168,7 @@ module filter_pipeline #(
     .enter_column   (enter_column),
     .enter_slot     (enter_slot),
     .enter_word     ({pixel_motion, pixel_saturated, pixel_i, pixel_q}),
+    .enter_late     (enter_late),
     .centre_valid   (centre_valid),
     .centre_column  (centre_column),
     .centre_slot    (centre_slot),

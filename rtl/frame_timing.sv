@@ -19,6 +19,7 @@ module frame_timing #(
   output logic       enter_valid,
   output logic [7:0] enter_column,
   output logic [2:0] enter_slot,
+  output logic       enter_late,
   output logic       enter_first_row,
   output logic       enter_leave,
   output logic       centre_valid,
@@ -386,6 +387,26 @@ module frame_timing #(
   always_comb begin
     assert (line_index <= 8'(LAST_LINE)) else $error("line index beyond the last line");
     assert (!timer_running || timer_active) else $error("timer line running outside a timer sequence");
+  end
+
+  // a later line that starts with the timer line of the row whose slot it
+  // takes writes the row buffer one clock late, and so does a line that
+  // follows a late line on the next clock, so that their writes never meet
+  logic late_start;
+  logic line_late;
+  logic line_late_now;
+
+  assign late_start = (HALF > 1) & fire & (fire_slot == slot_now);
+  assign line_late_now = new_line ? (late_start | (line_late & enter_valid)) : line_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_late <= 1'b0;
+      enter_late <= 1'b0;
+    end else begin
+      line_late <= line_late_now;
+      enter_late <= pixel_kept & line_late_now;
+    end
   end
 
   // leaving-row read for the pixel in the input register

@@ -1,4 +1,6 @@
-module row_buffer (
+module row_buffer #(
+  parameter int WINDOW_SIZE = 3
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -9,6 +11,7 @@ module row_buffer (
   input  logic [7:0]  enter_column,
   input  logic [2:0]  enter_slot,
   input  logic [27:0] enter_word,
+  input  logic        enter_late,
   input  logic        centre_valid,
   input  logic [7:0]  centre_column,
   input  logic [2:0]  centre_slot,
@@ -18,6 +21,9 @@ module row_buffer (
 
   logic [9:0]  write_address;
   logic [1:0]  write_enable;
+  logic [9:0]  macro_write_address;
+  logic [27:0] macro_write_word;
+  logic [1:0]  macro_write_enable;
   logic [1:0]  leave_request;
   logic [1:0]  centre_request;
   logic [1:0]  read_enable;
@@ -53,6 +59,54 @@ module row_buffer (
       write_enable[0] <= enter_valid & !enter_column[0];
       write_enable[1] <= enter_valid & enter_column[0];
     end
+  end
+
+  // late writes
+  // a later line that writes the slot of the timer line starting with it would
+  // write each column on the clock on which the timer line reads it, and the
+  // macro has no conflict handling, so such a line writes one clock late. at
+  // 3x3 the two never start together.
+  if (WINDOW_SIZE > 3) begin : g_late
+    logic        write_late;
+    logic [1:0]  late_enable;
+    logic [9:0]  late_address;
+    logic [27:0] late_word;
+    logic        late_clock;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_late <= 1'b0;
+        late_enable <= '0;
+      end else begin
+        write_late <= enter_late;
+        late_enable <= write_enable & {2{write_late}};
+      end
+    end
+
+    clock_gate u_late_gate (
+      .clk         (clk),
+      .enable      (write_late),
+      .test_enable (test_enable),
+      .gated_clk   (late_clock)
+    );
+
+    always_ff @(posedge late_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        late_address <= '0;
+        late_word <= '0;
+      end else begin
+        late_address <= write_address;
+        late_word <= enter_word;
+      end
+    end
+
+    assign macro_write_enable = (write_enable & {2{!write_late}}) | late_enable;
+    assign macro_write_address = (|late_enable) ? late_address : write_address;
+    assign macro_write_word = (|late_enable) ? late_word : enter_word;
+  end else begin : g_direct
+    assign macro_write_enable = write_enable;
+    assign macro_write_address = write_address;
+    assign macro_write_word = enter_word;
   end
 
   // port B reads the leaving row and, one clock later, the centre row
@@ -98,17 +152,16 @@ module row_buffer (
       end
     end
 
-    // the slots of the entering, leaving, centre and timer rows never coincide
     always_comb begin
-      assert (!(write_enable[side] && read_enable[side] && (write_address == read_address[side])))
+      assert (!(macro_write_enable[side] && read_enable[side] && (macro_write_address == read_address[side])))
         else $error("row buffer word read and written in the same clock");
     end
 
     sram_2p_1024x32 u_sram (
       .clk           (clk),
-      .write_enable  (write_enable[side]),
-      .write_address (write_address),
-      .write_data    ({4'd0, enter_word}),
+      .write_enable  (macro_write_enable[side]),
+      .write_address (macro_write_address),
+      .write_data    ({4'd0, macro_write_word}),
       .read_enable   (read_enable[side]),
       .read_address  (read_address[side]),
       .read_data     (read_data[side])

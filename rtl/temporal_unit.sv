@@ -10,7 +10,6 @@ module temporal_unit
   input  slot_t       slot,
   input  logic        history_request_valid,
   input  logic [14:0] history_request_address,
-  // used by the read guard of the 100 MHz grade
   input  logic        history_request_flagged,
   output logic        result_valid,
   output logic        result_frame_start,
@@ -27,6 +26,7 @@ module temporal_unit
   output logic [1:0]  hist_valid
 );
 
+  logic        read_request;
   logic        access_valid;
   logic        access_write;
   logic [14:0] access_address;
@@ -170,15 +170,18 @@ module temporal_unit
   // history access
   // a read goes out on the clock after its request and is never moved. a write
   // that meets a read waits in the pending register and goes out on the next
-  // clock without a read. reads come at least two clocks apart and so do
-  // writes, except around an even slot that ends a short line alone, so no
-  // more than one write is ever waiting (asserted below).
+  // clock without a read. writes come at least two clocks apart, except around
+  // an even slot that ends a short line alone. reads of unflagged words do too,
+  // but timer lines and lines of one clock can request reads of flagged words
+  // on every clock, so a flagged word's read is not issued while a write is
+  // waiting. no more than one write is then ever waiting (asserted below).
   // such an even slot writes its word with the odd half as read. it writes
   // nothing when the next line follows on the very next clock, because its
   // read word and odd half have been replaced by then.
   assign lone_even = stage2_valid && !stage2_odd && !stage2_flagged && !stage1_valid;
   assign write_request = (stage2_valid && stage2_odd && !stage2_flagged) || lone_even;
   assign write_word = stage2_odd ? {next_history, result_history} : {odd_history, next_history};
+  assign read_request = history_request_valid && !(history_request_flagged && pending_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,16 +190,16 @@ module temporal_unit
       pending_valid <= 1'b0;
       read_delay <= '0;
     end else begin
-      access_valid <= history_request_valid || pending_valid || write_request;
-      access_write <= !history_request_valid;
-      pending_valid <= history_request_valid ? (pending_valid || write_request) : (pending_valid && write_request);
+      access_valid <= read_request || pending_valid || write_request;
+      access_write <= !read_request;
+      pending_valid <= read_request ? (pending_valid || write_request) : (pending_valid && write_request);
       read_delay <= {read_delay[1:0], access_valid && !access_write};
     end
   end
 
   clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (history_request_valid || pending_valid || write_request),
+    .enable      (read_request || pending_valid || write_request),
     .test_enable (test_enable),
     .gated_clk   (access_clk)
   );
@@ -206,7 +209,7 @@ module temporal_unit
       access_address <= '0;
       access_data <= '0;
     end else begin
-      if (history_request_valid) begin
+      if (read_request) begin
         access_address <= history_request_address;
       end else if (pending_valid) begin
         access_address <= pending_address;
@@ -219,7 +222,7 @@ module temporal_unit
 
   clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (write_request && (history_request_valid != pending_valid)),
+    .enable      (write_request && (read_request != pending_valid)),
     .test_enable (test_enable),
     .gated_clk   (pending_clk)
   );
@@ -235,7 +238,7 @@ module temporal_unit
   end
 
   always_ff @(posedge clk) begin
-    assert (!(history_request_valid && pending_valid && write_request))
+    assert (!(read_request && pending_valid && write_request))
       else $error("two history writes waiting");
     assert ((bank_enable & (bank_enable - 1'b1)) == '0)
       else $error("more than one history bank enabled");

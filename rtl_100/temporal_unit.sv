@@ -26,6 +26,7 @@ module temporal_unit
   output logic [1:0]  hist_valid
 );
 
+  logic        read_allowed;
   logic        read_request;
   logic        repeat_read;
   logic        access_flagged;
@@ -173,9 +174,11 @@ module temporal_unit
   // history access
   // a read goes out on the clock after its request and is never moved. a write
   // that meets a read waits in the pending register and goes out on the next
-  // clock without a read. reads come at least two clocks apart and so do
-  // writes, except around an even slot that ends a short line alone, so no
-  // more than one write is ever waiting (asserted below).
+  // clock without a read. writes come at least two clocks apart, except around
+  // an even slot that ends a short line alone. reads of unflagged words do too,
+  // but timer lines and lines of one clock can request reads of flagged words
+  // on every clock, so a flagged word's read is not issued while a write is
+  // waiting. no more than one write is then ever waiting (asserted below).
   // such an even slot writes its word with the odd half as read. it writes
   // nothing when the next line follows on the very next clock, because its
   // read word and odd half have been replaced by then.
@@ -187,9 +190,10 @@ module temporal_unit
   // read on two consecutive clocks. of two such reads the flagged word loses
   // its own: the earlier read is taken back from the access register before it
   // reaches the bank, or else the later one is not issued
-  assign repeat_read = history_request_valid && access_valid && !access_write
+  assign read_allowed = history_request_valid && !(history_request_flagged && pending_valid);
+  assign repeat_read = read_allowed && access_valid && !access_write
                        && (access_address[14:11] == history_request_address[14:11]);
-  assign read_request = history_request_valid && !(repeat_read && !access_flagged);
+  assign read_request = read_allowed && !(repeat_read && !access_flagged);
   assign bank_access_valid = access_valid && !(repeat_read && access_flagged);
 
   always_ff @(posedge clk or negedge rst_n) begin
