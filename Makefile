@@ -406,14 +406,18 @@ cases-check:
 # size, on the locked bench, the subframe-order bench or the status bench (tests/window_bench.sh)
 .PHONY: window-bench window-bench-100
 window-bench:
-	tests/window_bench.sh 3 status/short_row status/late_line frame_mark_config
-	tests/window_bench.sh 5 window5/dropped_rows
-	tests/window_bench.sh 7 window7/dropped_rows window7/frame_mark_config status/late_line
+	tests/window_bench.sh 3 status/short_row status/late_line frame_mark_config flagged_read_burst
+	tests/window_bench.sh 5 window5/dropped_rows window5/flagged_read_burst window5/timer_slot_write
+	tests/window_bench.sh 7 window7/dropped_rows window7/frame_mark_config status/late_line \
+	  window7/flagged_read_burst window7/timer_slot_write
 
 window-bench-100:
-	tests/window_bench.sh --release-2.0 3 status/short_row status/late_line frame_mark_config_100
-	tests/window_bench.sh --release-2.0 5 order/window5/cut_timer_read window5/dropped_rows_100
-	tests/window_bench.sh --release-2.0 7 window7/dropped_rows_100 window7/frame_mark_config_100 status/late_line
+	tests/window_bench.sh --release-2.0 3 status/short_row status/late_line frame_mark_config_100 \
+	  flagged_read_burst_100
+	tests/window_bench.sh --release-2.0 5 order/window5/cut_timer_read window5/dropped_rows_100 \
+	  window5/flagged_read_burst_100 window5/timer_slot_write_100
+	tests/window_bench.sh --release-2.0 7 window7/dropped_rows_100 window7/frame_mark_config_100 status/late_line \
+	  window7/flagged_read_burst_100 window7/timer_slot_write_100
 
 # checks that CI runs on every landing
 test-model:

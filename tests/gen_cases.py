@@ -65,6 +65,15 @@ CUT_BLANKING = 9
 # P of the latency budget
 PIPELINE_DEPTH = 29
 
+# timer lines of one-pixel subframes cut one after another start this many clocks after the last word of a
+# complete subframe's last timer line, so that their history reads meet the write-back of its last words
+BURST_DELAY = 6
+
+# a complete subframe whose line 171 comes this long after line 170, and the later lines after its line 171,
+# in clocks from that line's start; the last later line has 224 pixels and writes the slot of row 171
+SLOT_LAST_LINE = 3000
+SLOT_LINES = {5: (232, 241, 250, 290, 330, 370, 490), 7: (232, 241, 250, 259, 499, 559, 739)}
+
 # 0.03 m in depth codes, about 13 times the largest error of the noisy scene
 DEPTH_TOLERANCE = 66
 
@@ -1453,6 +1462,91 @@ def case_dropped_rows():
     return case
 
 
+def case_flagged_read_burst():
+    case = Case("flagged_read_burst")
+    case.power_up()
+    taps = still_scene(2, seed=67)
+    complete = case.subframe(taps[0], frame=True)
+    last_word = case.line_starts[(complete, LINES - 1)] + HALF * PERIOD + COLUMNS - 1
+
+    # one-pixel subframes of h lines, each cut by the next mark, for three timer lines or more
+    cuts = (3 + HALF - 1) // HALF
+    first_cut = last_word + BURST_DELAY
+    case.idle_until(first_cut - HALF)
+    for number in range(cuts + 1):
+        for row in range(HALF if number < cuts else 1):
+            case.line(taps[1][row], subframe=row == 0, pixels=1)
+    timer_words = [w for w in case.model.outputs if w.timer_start is not None]
+    starts = sorted({w.timer_start for w in timer_words if w.subframe_index > complete})
+    last = max(w.timer_start + w.column for w in timer_words if w.subframe_index == complete and not w.flagged)
+    if starts[:3] != [first_cut, first_cut + 1, first_cut + 2] or last != last_word:
+        raise CaseError(f"flagged_read_burst: timer lines start at {starts[:3]} and the complete subframe's last word "
+                        f"is made at {last}, not from {first_cut} on and at {last_word}")
+
+    # the bench takes output lines without an idle clock between them for an error, so a pixel reset drops
+    # the timer words of the cut subframes on the clock on which the first of them would leave
+    case.idle_until(first_cut + HALF + PIPELINE_DEPTH)
+    case.pixel_reset_assert()
+    case.idle(40)
+    case.pixel_reset_release()
+    case.idle_until(case.config_ready + 2 * PERIOD)
+    stream(case, taps)
+    case.finish()
+    row = LINES - 1
+    lines = "one line" if HALF == 1 else f"{HALF} lines"
+    case.notes.append(f"A complete f0 subframe S makes the last word of its last timer line (row {row}) at clock "
+                      f"{last_word}. From clock {first_cut},")
+    case.notes.append(f"{BURST_DELAY} clocks later, the marks of one-pixel subframes of {lines} each cut the one "
+                      f"before, so that their flagged timer")
+    case.notes.append(f"lines start on every clock from {first_cut} to {starts[-1]}. Their history reads meet the "
+                      f"write-back of S's last history")
+    case.notes.append(f"words, {row * 112 + 110} and {row * 112 + 111}. A pixel reset drops the timer words before the "
+                      f"first of them leaves, because the")
+    case.notes.append("testbench takes output lines without an idle clock between them for an error.")
+    return case
+
+
+def case_timer_slot_write():
+    case = Case("timer_slot_write", mixed_periods=True)
+    case.power_up()
+    taps = still_scene(2, seed=71)
+    stream(case, taps)
+
+    # S waits for a late line 171, so the later lines start its timer lines
+    case.vblank()
+    complete = case.subframe(taps[0], frame=True, gaps={LINES - 1: SLOT_LAST_LINE - COLUMNS})
+    t = case.line_starts[(complete, LINES - 1)]
+    offsets = SLOT_LINES[WINDOW_SIZE]
+    for row, offset in enumerate(offsets):
+        case.idle_until(t + offset)
+        case.line(taps[1][row], subframe=row == 0, pixels=1 if row < len(offsets) - 1 else COLUMNS)
+    timer = case.model.timer_lines
+    start = t + offsets[-1]
+    last = len(offsets) - 1
+    words = [w for w in case.model.outputs if w.subframe_index == complete and w.row == LINES - 1]
+    if timer.sub.index != complete or timer.starts[-1:] != [start] or timer.later_starts[last:last + 1] != [start] or \
+            len(words) != COLUMNS:
+        raise CaseError(f"timer_slot_write: the timer line of row {LINES - 1} does not start with the seventh later "
+                        f"line at {start} and leave whole")
+
+    # a last line one line period on, so that the cut timer lines of the later subframe do not end each other
+    case.idle_until(start + PERIOD)
+    case.line(taps[1][len(offsets)])
+    case.vblank()
+    stream(case, taps)
+    case.finish()
+    shown = [f"t + {offset}" for offset in offsets]
+    case.notes.append(f"A frame, then an f0 subframe S whose line 171 starts at t, {SLOT_LAST_LINE} clocks after line "
+                      f"170. A later subframe")
+    case.notes.append(f"starts its lines at {', '.join(shown[:-1])} and {shown[-1]}, all of one pixel")
+    case.notes.append(f"but the last. That line writes the row slot of S's row {LINES - 1} and starts the timer "
+                      f"line of that row on the same")
+    case.notes.append("clock, so the timer line reads each column on the clock on which the later line writes it. "
+                      "A line of 224")
+    case.notes.append(f"pixels {PERIOD} clocks later ends the later subframe, and a frame follows.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "pix_reset": case_pix_reset,
@@ -1477,6 +1571,8 @@ GRADE_CASES = {
 WINDOW_CASES = {
     "frame_mark_config": (case_frame_mark_config, (3, 7)),
     "dropped_rows": (case_dropped_rows, (5, 7)),
+    "flagged_read_burst": (case_flagged_read_burst, (3, 5, 7)),
+    "timer_slot_write": (case_timer_slot_write, (5, 7)),
 }
 
 
