@@ -184,6 +184,9 @@ $(STAMPS)/trim100.sha: $(TRIM_SCRIPTS) FORCE
 $(STAMPS)/repair100.sha: $(REPAIR_SCRIPTS) FORCE
 	$(content_stamp)
 
+$(STAMPS)/repair_slow_rc100.sha: flow/route_extract_slow_rc.tcl flow/route_repair_100.tcl flow/held_nets.tcl flow/antennas.tcl FORCE
+	$(content_stamp)
+
 .PHONY: synth-100 place-100 cts-100 grt-100 route-100 gds-100
 synth-100: $(RESULTS100)/1_synth.odb
 
@@ -228,9 +231,16 @@ $(RESULTS100)/5_5_route_repair.odb: $(RESULTS100)/5_4_clock_trim.odb $(STAMPS)/r
 	cp $@ $(RESULTS100)/5_route.odb
 	touch $@
 
+# a second repair at sign-off's slow-corner RC, since the 10-ns grade has the least slack
+$(RESULTS100)/5_6_route_repair_100.odb: $(RESULTS100)/5_5_route_repair.odb $(STAMPS)/repair_slow_rc100.sha
+	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_extract_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_extract_slow_rc
+	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_100.tcl RUN_LOG_NAME_STEM=5_6_route_repair_100
+	cp $@ $(RESULTS100)/5_route.odb
+	touch $@
+
 gds-100: $(RESULTS100)/6_final.gds
 
-$(RESULTS100)/6_final.gds: $(RESULTS100)/5_5_route_repair.odb
+$(RESULTS100)/6_final.gds: $(RESULTS100)/5_6_route_repair_100.odb
 	$(ORFS100) clean_finish
 	$(ORFS100) finish
 

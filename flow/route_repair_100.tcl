@@ -1,0 +1,138 @@
+# second repair of the routed 100 MHz base, at the resistance and capacitance of sign-off's slow corner
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_route_repair.odb 5_route.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(PAUA_TDN_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# the first repair times the flow's own extraction with margins, which at 10 ns left the reset
+# tree's recovery and a few reciprocal paths short at sign-off, whose slow corner is 12% over that
+# extraction in resistance and capacitance (runs/release22.rst). this pass times the slow corner
+# at that RC (flow/route_extract_slow_rc.tcl) and the fast corner as extracted, and repairs setup,
+# recovery, slew and capacitance.
+read_spef -corner slow $::env(RESULTS_DIR)/5_5_slow_rc.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_5_route_repair.spef
+
+proc report_slack {when} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set violations [sta::endpoint_violation_count max]
+  puts [format "route_repair_100: %s, setup WNS %.3f ns (%d endpoints), hold WNS %.3f ns" $when $setup $violations $hold]
+}
+
+report_slack "slow corner at sign-off's RC"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells as routed
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# the clock tree stays as built
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set_dont_touch [sta::find_net [$net getName]]
+  }
+}
+
+# hold is left as the first repair made it, since sizing up a late path only adds to its hold slack
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 15
+repair_timing -setup -setup_margin 0.05 -verbose
+report_slack "repaired"
+
+# only new and resized cells may move
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lappend placed $inst
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets of new, resized and moved cells are routed again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route_repair_100: $changed cells added, resized or moved, [dict size $touched] nets touched"
+
+source $::env(FLOW_DIR)/held_nets.tcl
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
+  }
+}
+hold_nets $trunk_nets
+global_route -end_incremental
+foreach net $trunk_nets {
+  $net clearGuides
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_route_repair_100_drc.rpt -droute_end_iter 64 -verbose 1
+set unrouted {}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "route_repair_100: [llength $unrouted] nets left without wires, first [lrange $unrouted 0 4]"
+}
+
+set antenna_report $::env(REPORTS_DIR)/5_6_route_repair_100_antennas.log
+source $::env(FLOW_DIR)/antennas.tcl
+release_nets $trunk_nets
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set unused 0
+foreach net [$block getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+    incr unused
+  }
+}
+puts "route_repair_100: $unused unused nets removed"
+write_db $::env(RESULTS_DIR)/5_6_route_repair_100.odb
+
+# extraction alters the wires in memory, so it comes after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/5_6_slow_rc.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_6_slow_rc.spef
+report_slack "routed again, slow corner at sign-off's RC"
