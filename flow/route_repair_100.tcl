@@ -26,11 +26,20 @@ proc report_slack {when} {
 report_slack "slow corner at sign-off's RC"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# cells as routed
+# cells as routed, with their connections, since a pin swap changes those alone
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # the clock tree stays as built
@@ -64,12 +73,12 @@ foreach inst $placed {
 }
 check_placement -verbose
 
-# nets of new, resized and moved cells are routed again
+# nets of new, resized, moved and pin-swapped cells are routed again
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
   }
   incr changed
@@ -86,7 +95,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "route_repair_100: $changed cells added, resized or moved, [dict size $touched] nets touched"
+puts "route_repair_100: $changed cells added, resized, moved or with swapped pins, [dict size $touched] nets touched"
 
 source $::env(FLOW_DIR)/held_nets.tcl
 set trunk_nets {}
