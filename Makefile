@@ -18,6 +18,7 @@ CLOCK_SCRIPTS = $(addprefix flow/,clock.mk clock_trunk.tcl clock_balance.tcl sca
 ROUTE_SCRIPTS = flow/route.mk flow/global_route.tcl flow/global_route_post.tcl flow/detail_route_post.tcl flow/antennas.tcl
 TRIM_SCRIPTS = flow/route_extract.tcl flow/clock_trim.tcl flow/held_nets.tcl flow/antennas.tcl
 REPAIR_SCRIPTS = flow/route_repair.tcl flow/held_nets.tcl flow/antennas.tcl
+SLOW_RC_SCRIPTS = flow/route_extract_slow_rc.tcl flow/route_repair_slow_rc.tcl flow/held_nets.tcl flow/antennas.tcl
 METAL_SCRIPTS = eco/south_pins_metal.tcl eco/metal_only.tcl flow/held_nets.tcl
 TOOLS = $(shell command -v yosys openroad)
 
@@ -54,6 +55,9 @@ $(STAMPS)/trim.sha: $(TRIM_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/repair.sha: $(REPAIR_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/slow_rc.sha: $(SLOW_RC_SCRIPTS) FORCE
 	$(content_stamp)
 
 # synthesis
@@ -118,9 +122,16 @@ $(RESULTS)/5_5_route_repair.odb: $(RESULTS)/5_4_clock_trim.odb $(STAMPS)/repair.
 	cp $@ $(RESULTS)/5_route.odb
 	touch $@
 
+# a second repair at sign-off's slow-corner RC (flow/route_repair_slow_rc.tcl)
+$(RESULTS)/5_6_route_repair_slow_rc.odb: $(RESULTS)/5_5_route_repair.odb $(STAMPS)/slow_rc.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_extract_slow_rc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_repair_slow_rc
+	cp $@ $(RESULTS)/5_route.odb
+	touch $@
+
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_5_route_repair.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_6_route_repair_slow_rc.odb
 	$(ORFS) clean_finish
 	$(ORFS) finish
 
@@ -184,7 +195,7 @@ $(STAMPS)/trim100.sha: $(TRIM_SCRIPTS) FORCE
 $(STAMPS)/repair100.sha: $(REPAIR_SCRIPTS) FORCE
 	$(content_stamp)
 
-$(STAMPS)/repair_slow_rc100.sha: flow/route_extract_slow_rc.tcl flow/route_repair_100.tcl flow/held_nets.tcl flow/antennas.tcl FORCE
+$(STAMPS)/slow_rc100.sha: $(SLOW_RC_SCRIPTS) FORCE
 	$(content_stamp)
 
 .PHONY: synth-100 place-100 cts-100 grt-100 route-100 gds-100
@@ -231,16 +242,15 @@ $(RESULTS100)/5_5_route_repair.odb: $(RESULTS100)/5_4_clock_trim.odb $(STAMPS)/r
 	cp $@ $(RESULTS100)/5_route.odb
 	touch $@
 
-# a second repair at sign-off's slow-corner RC, since the 10-ns grade has the least slack
-$(RESULTS100)/5_6_route_repair_100.odb: $(RESULTS100)/5_5_route_repair.odb $(STAMPS)/repair_slow_rc100.sha
+$(RESULTS100)/5_6_route_repair_slow_rc.odb: $(RESULTS100)/5_5_route_repair.odb $(STAMPS)/slow_rc100.sha
 	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_extract_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_extract_slow_rc
-	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_100.tcl RUN_LOG_NAME_STEM=5_6_route_repair_100
+	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_repair_slow_rc
 	cp $@ $(RESULTS100)/5_route.odb
 	touch $@
 
 gds-100: $(RESULTS100)/6_final.gds
 
-$(RESULTS100)/6_final.gds: $(RESULTS100)/5_6_route_repair_100.odb
+$(RESULTS100)/6_final.gds: $(RESULTS100)/5_6_route_repair_slow_rc.odb
 	$(ORFS100) clean_finish
 	$(ORFS100) finish
 

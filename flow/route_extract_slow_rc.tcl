@@ -1,4 +1,4 @@
-# parasitics of the repaired 100 MHz base at sign-off's slow-corner RC, 12% over the flow's own
+# parasitics of a repaired base at sign-off's slow-corner RC, 12% over the flow's own
 # extraction; the extraction alters the wires in memory, so it runs in a session of its own
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_route_repair.odb 5_route.sdc

@@ -1,4 +1,4 @@
-# second repair of the routed 100 MHz base, at the resistance and capacitance of sign-off's slow corner
+# second repair of a routed base, at the resistance and capacitance of sign-off's slow corner
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_route_repair.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -8,11 +8,12 @@ read_sdc $::env(PAUA_TDN_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# the first repair times the flow's own extraction with margins, which at 10 ns left the reset
-# tree's recovery and a few reciprocal paths short at sign-off, whose slow corner is 12% over that
-# extraction in resistance and capacitance (runs/release22.rst). this pass times the slow corner
-# at that RC (flow/route_extract_slow_rc.tcl) and the fast corner as extracted, and repairs setup,
-# recovery, slew and capacitance.
+# the first repair times the flow's own extraction with margins and estimates new wires from
+# placement. at sign-off's slow corner, 12% over that extraction in resistance and capacitance,
+# that left the reset tree's recovery and a few reciprocal paths short at 10 ns, and a detoured
+# net 0.21 ns over its slew limit at 87.5 MHz (runs/release22.rst). this pass times the slow
+# corner at that RC (flow/route_extract_slow_rc.tcl) and the fast corner as extracted, and
+# repairs slew, capacitance, setup and recovery.
 read_spef -corner slow $::env(RESULTS_DIR)/5_5_slow_rc.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_5_route_repair.spef
 
@@ -20,7 +21,7 @@ proc report_slack {when} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set violations [sta::endpoint_violation_count max]
-  puts [format "route_repair_100: %s, setup WNS %.3f ns (%d endpoints), hold WNS %.3f ns" $when $setup $violations $hold]
+  puts [format "route_repair_slow_rc: %s, setup WNS %.3f ns (%d endpoints), hold WNS %.3f ns" $when $setup $violations $hold]
 }
 
 report_slack "slow corner at sign-off's RC"
@@ -52,7 +53,39 @@ foreach net [$block getNets] {
 # hold is left as the first repair made it, since sizing up a late path only adds to its hold slack
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 15
-repair_timing -setup -setup_margin 0.05 -verbose
+
+# the design repair estimates wires from placement and misses a net whose route detours, so a net
+# still over its slew limit at this RC gets an sg13g2_buf_4 beside its driver
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "route_repair_slow_rc: slew violation on $pin_name, which is not a pin of the design"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict set slow_nets [$net getName] $net
+}
+dict for {name net} $slow_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net $name] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name slew_driver
+      puts "route_repair_slow_rc: $name over its slew limit, buffered beside [[$iterm getInst] getName]"
+    }
+  }
+}
+puts "route_repair_slow_rc: [dict size $slow_nets] nets over their slew limit after the design repair"
+
+# rerouting the changed nets cost 0.10 ns of the repaired slack in a first run with a margin of
+# 0.05 ns, so the margin is 0.15 ns
+repair_timing -setup -setup_margin 0.15 -verbose
 report_slack "repaired"
 
 # only new and resized cells may move
@@ -95,7 +128,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "route_repair_100: $changed cells added, resized, moved or with swapped pins, [dict size $touched] nets touched"
+puts "route_repair_slow_rc: $changed cells added, resized, moved or with swapped pins, [dict size $touched] nets touched"
 
 source $::env(FLOW_DIR)/held_nets.tcl
 set trunk_nets {}
@@ -109,7 +142,7 @@ global_route -end_incremental
 foreach net $trunk_nets {
   $net clearGuides
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_route_repair_100_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_route_repair_slow_rc_drc.rpt -droute_end_iter 64 -verbose 1
 set unrouted {}
 dict for {name net} $touched {
   if {[$net getWire] eq "NULL"} {
@@ -117,10 +150,10 @@ dict for {name net} $touched {
   }
 }
 if {[llength $unrouted]} {
-  error "route_repair_100: [llength $unrouted] nets left without wires, first [lrange $unrouted 0 4]"
+  error "route_repair_slow_rc: [llength $unrouted] nets left without wires, first [lrange $unrouted 0 4]"
 }
 
-set antenna_report $::env(REPORTS_DIR)/5_6_route_repair_100_antennas.log
+set antenna_report $::env(REPORTS_DIR)/5_6_route_repair_slow_rc_antennas.log
 source $::env(FLOW_DIR)/antennas.tcl
 release_nets $trunk_nets
 
@@ -135,8 +168,8 @@ foreach net [$block getNets] {
     incr unused
   }
 }
-puts "route_repair_100: $unused unused nets removed"
-write_db $::env(RESULTS_DIR)/5_6_route_repair_100.odb
+puts "route_repair_slow_rc: $unused unused nets removed"
+write_db $::env(RESULTS_DIR)/5_6_route_repair_slow_rc.odb
 
 # extraction alters the wires in memory, so it comes after the database is written
 define_process_corner -ext_model_index 0 X
@@ -145,3 +178,4 @@ adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/5_6_slow_rc.spef
 read_spef -corner slow $::env(RESULTS_DIR)/5_6_slow_rc.spef
 report_slack "routed again, slow corner at sign-off's RC"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
