@@ -530,6 +530,35 @@ locked run list of the 87.5 MHz grade is fixed and the 2.0 list holds its
 twelve runs. The model's unit test ``test_dropped_rows_leave_hist_valid``
 drives the ``dropped_rows`` input at 3x3, 5x5 and 7x7.
 
+Releases 1.5 and 2.2
+--------------------
+
+Two further faults showed at the ports at window sizes beyond 3x3, and one
+of them also at 3x3. Each has window-bench cases of both grades that fail
+on the RTL before the mend and pass after it. ``make cases-check`` now
+regenerates 451 files.
+
+=====================================  ============  ==========================================================
+test                                   window        failure on the RTL before the mend
+=====================================  ============  ==========================================================
+locked bench ``flagged_read_burst``    3, 5, 7       ``two history writes waiting`` (assertion)
+locked bench ``timer_slot_write``      5, 7          ``row buffer word read and written in the same clock``
+                                                     (assertion, on every column)
+=====================================  ============  ==========================================================
+
+``flagged_read_burst`` ends a complete subframe and, 6 clocks after the
+last word of its last timer line, sends the marks of one-pixel subframes
+of ``h`` lines, each cut by the next. Their flagged timer lines start on
+every clock while the write-back of the complete subframe's last history
+words is in flight. A pixel reset drops the flagged words before the
+first of them leaves, and a legal frame follows. ``timer_slot_write``
+sends a complete subframe whose line 171 comes 3,000 clocks after line
+170, then a later subframe whose seventh line after line 171 has 224
+pixels and starts the timer line of row 171 on its own first clock, while
+it writes that row's slot. Every word of row 171 is compared. The kit's
+model returns the old word on such a clock, so before the mend the words
+match and only the assertion fails.
+
 Known weaknesses
 ----------------
 
@@ -584,3 +613,18 @@ committed test:
 * ``cut_timer_read`` runs on the subframe-order bench, which keeps the
   11.428-ns period, because the locked bench rejects the two output lines
   that then leave back to back.
+* ``flagged_read_burst`` and ``timer_slot_write`` catch their faults by
+  the RTL assertions only. Gate-level and mutant runs leave assertions
+  out, and a change that silenced the assertion would pass. No compared
+  word reads the history whose write was lost, because the timer lines
+  that cause it leave back to back, which the locked bench rejects, and
+  the pixel reset that drops them also clears ``hist_valid``. On the
+  input on which the fault was first seen (a later subframe that ends
+  with lines of one clock, so that its own timer lines start on
+  consecutive clocks) the case generator stops, because the read-port
+  rule leaves words of the complete subframe's row 169 unspecified.
+* ``flagged_read_burst`` meets the write-back only through the RTL's
+  pipeline, in which an odd word is written 8 clocks after the read of
+  its pair. A change of that distance could make the case pass without
+  reaching the fault, and the case's own check covers only the timing
+  that the specification gives.

@@ -639,3 +639,13 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck)
      - mutants with the locked bench alone 86.7% and 70% (1.4), 86.7% and 75% (2.1)
      - :doc:`release21`
+   * - window bench, RTL before and after the mend of the history-write and row-buffer conflicts
+     - 87b93be (before), 0322372 (after)
+     - RTL simulation at 3x3, 5x5 and 7x7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10 of 10 new runs fail before, all 25 runs pass after
+     - :doc:`conflict_mend`

@@ -20,19 +20,18 @@ over the channel and the bank lanes, with the 36 corridor buffers at the
 east end of the south bank row. `doc/images/routed.png` shows the
 standard cells as well.*
 
-**Status: release 2.1 signed off; release 1.4 gave SIGNOFF PASS on both
-revisions but misses one own check (spare share 3.03% against 3%).**
-Both grades carry the same RTL apart from the 2.0 history capture (`rtl_100/`), with five faults of releases 1.3 and 2.0
-mended (`doc/release.rst`). Each grade is a base built from synthesis,
-with its spare groups placed before the clock tree, and a south-pin
-revision made on the routed base in metal only, with 0 cells changed.
-`make signoff` builds and signs off all four revisions. Its release run,
-one `make signoff` from a clean clone of commit 918a785 fast-forwarded to ac5f8b4 (tests only) during placement, took
-3 h 13 min and gave SIGNOFF PASS with `lock` judged on all four revisions
-(29, 30, 29 and 30 checks, `runs/release21.rst`). Every own check passed
-but the spare report on the 1.4 base, whose spare and tie cells are 3.03%
-of its standard cells against the goal of 1% to 3%, so release 1.4 is not
-signed off by the project's own definition (`signoff/pending`).
+**Status: releases 1.5 and 2.2 are not yet signed off.** They carry the
+RTL of releases 1.4 and 2.1 with two more faults mended, a history write
+lost when timer lines request reads on consecutive clocks and a row-buffer
+word read and written on one clock (`runs/conflict_mend.rst`). Both grades
+are rebuilt from synthesis. The first release run of the new RTL (commit
+e803d01) failed sign-off on both bases: two pins over the slew limit on
+the 87.5 MHz base, and recovery (-0.426 ns) and setup (-0.092 ns) on the
+100 MHz base. A second repair at sign-off's slow-corner RC was added to
+both flows (`flow/route_repair_slow_rc.tcl`), and the release run was
+started again from the routed databases. Until it ends, the figures below
+are those of releases 1.4 and 2.1 (commit 87b93be), whose layouts the
+Makefile no longer builds.
 
 The flows of releases 1.1 to 1.3 (the functional ECO `eco/timer_fix.tcl`,
 the spare stage on a routed base `eco/spare_cells.tcl`, the metal-only
@@ -44,7 +43,7 @@ signoff` build releases 1.3 and 2.0.
 
 ## Targets and results
 
-Figures come from the release run of commit ac5f8b4, whose flow inputs
+Figures of releases 1.4 and 2.1 come from the release run of commit ac5f8b4, whose flow inputs
 are those of 918a785 (`runs/release21.rst`): `signoff run --record` on each revision and the project's own checks on
 the same databases. Timing is at the slow corner (1.08 V, 125 C) with
 maximum RC, 5% OCV and 0.35 ns of setup uncertainty, in both modes; hold
