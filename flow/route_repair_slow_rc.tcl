@@ -1,6 +1,12 @@
 # second repair of a routed base, at the resistance and capacitance of sign-off's slow corner
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_route_repair.odb 5_route.sdc
+
+# the second pass starts from the first one's database and its scaled extraction
+set repair_input 5_5_route_repair
+if {[info exists ::env(REPAIR_INPUT)]} {
+  set repair_input $::env(REPAIR_INPUT)
+}
+load_design $repair_input.odb 5_route.sdc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -14,7 +20,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # net 0.21 ns over its slew limit at 87.5 MHz (runs/release22.rst). this pass times the slow
 # corner at that RC (flow/route_extract_slow_rc.tcl) and the fast corner as extracted, and
 # repairs slew, capacitance, setup and recovery.
-read_spef -corner slow $::env(RESULTS_DIR)/5_5_slow_rc.spef
+read_spef -corner slow $::env(RESULTS_DIR)/[string range $repair_input 0 3]slow_rc.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_5_route_repair.spef
 
 proc report_slack {when} {
@@ -83,9 +89,10 @@ dict for {name net} $slow_nets {
 }
 puts "route_repair_slow_rc: [dict size $slow_nets] nets over their slew limit after the design repair"
 
-# rerouting the changed nets cost 0.10 ns of the repaired slack in a first run with a margin of
-# 0.05 ns, so the margin is 0.15 ns
-repair_timing -setup -setup_margin 0.15 -verbose
+# the extraction names each swapped net's old pin, so a pin swap is timed without its new wire,
+# and a run with 25 swaps lost 0.23 ns of its repaired slack once the changed nets were routed
+# again (runs/release22.rst). pins are not swapped, and a second pass repairs what routing costs.
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap -verbose
 report_slack "repaired"
 
 # only new and resized cells may move
