@@ -126,7 +126,6 @@ $(RESULTS)/5_5_route_repair.odb: $(RESULTS)/5_4_clock_trim.odb $(STAMPS)/repair.
 $(RESULTS)/5_6_route_repair_slow_rc.odb: $(RESULTS)/5_5_route_repair.odb $(STAMPS)/slow_rc.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_extract_slow_rc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_repair_slow_rc
-	REPAIR_INPUT=5_6_route_repair_slow_rc $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_repair_slow_rc_2
 	cp $@ $(RESULTS)/5_route.odb
 	touch $@
 
@@ -246,7 +245,6 @@ $(RESULTS100)/5_5_route_repair.odb: $(RESULTS100)/5_4_clock_trim.odb $(STAMPS)/r
 $(RESULTS100)/5_6_route_repair_slow_rc.odb: $(RESULTS100)/5_5_route_repair.odb $(STAMPS)/slow_rc100.sha
 	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_extract_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_extract_slow_rc
 	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_repair_slow_rc
-	REPAIR_INPUT=5_6_route_repair_slow_rc $(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_slow_rc.tcl RUN_LOG_NAME_STEM=5_6_route_repair_slow_rc_2
 	cp $@ $(RESULTS100)/5_route.odb
 	touch $@
 

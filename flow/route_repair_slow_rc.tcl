@@ -1,12 +1,6 @@
 # second repair of a routed base, at the resistance and capacitance of sign-off's slow corner
 source $::env(SCRIPTS_DIR)/load.tcl
-
-# the second pass starts from the first one's database and its scaled extraction
-set repair_input 5_5_route_repair
-if {[info exists ::env(REPAIR_INPUT)]} {
-  set repair_input $::env(REPAIR_INPUT)
-}
-load_design $repair_input.odb 5_route.sdc
+load_design 5_5_route_repair.odb 5_route.sdc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -20,7 +14,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # net 0.21 ns over its slew limit at 87.5 MHz (runs/release22.rst). this pass times the slow
 # corner at that RC (flow/route_extract_slow_rc.tcl) and the fast corner as extracted, and
 # repairs slew, capacitance, setup and recovery.
-read_spef -corner slow $::env(RESULTS_DIR)/[string range $repair_input 0 3]slow_rc.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_5_slow_rc.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_5_route_repair.spef
 
 proc report_slack {when} {
@@ -89,9 +83,33 @@ dict for {name net} $slow_nets {
 }
 puts "route_repair_slow_rc: [dict size $slow_nets] nets over their slew limit after the design repair"
 
+# earlier timing repairs left chains of up to 20 single-fanout rebuffer cells on the reciprocal's
+# paths at 10 ns, which later repairs cannot shorten, so the rebuffer cells of every path within
+# the margin that holds four or more of them are removed first (runs/release22.rst)
+set chains {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.15 -group_path_count 500 -endpoint_path_count 1] {
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name [$pin instance]]
+    if {[string match rebuffer* $name]} {
+      lappend names $name
+    }
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] >= 4} {
+    foreach name $names {
+      dict set chains $name 1
+    }
+  }
+}
+puts "route_repair_slow_rc: [dict size $chains] rebuffer cells removed from chains"
+if {[dict size $chains]} {
+  remove_buffers {*}[dict keys $chains]
+}
+
 # the extraction names each swapped net's old pin, so a pin swap is timed without its new wire,
 # and a run with 25 swaps lost 0.23 ns of its repaired slack once the changed nets were routed
-# again (runs/release22.rst). pins are not swapped, and a second pass repairs what routing costs.
+# again (runs/release22.rst)
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap -verbose
 report_slack "repaired"
 
