@@ -83,30 +83,6 @@ dict for {name net} $slow_nets {
 }
 puts "route_repair_slow_rc: [dict size $slow_nets] nets over their slew limit after the design repair"
 
-# earlier timing repairs left chains of up to 20 single-fanout rebuffer cells on the reciprocal's
-# paths at 10 ns, which later repairs cannot shorten, so the rebuffer cells of every path within
-# the margin that holds four or more of them are removed first (runs/release22.rst)
-set chains {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0.15 -group_path_count 500 -endpoint_path_count 1] {
-  set names {}
-  foreach pin [[$path_end path] pins] {
-    set name [get_full_name [$pin instance]]
-    if {[string match rebuffer* $name]} {
-      lappend names $name
-    }
-  }
-  set names [lsort -unique $names]
-  if {[llength $names] >= 4} {
-    foreach name $names {
-      dict set chains $name 1
-    }
-  }
-}
-puts "route_repair_slow_rc: [dict size $chains] rebuffer cells removed from chains"
-if {[dict size $chains]} {
-  remove_buffers {*}[dict keys $chains]
-}
-
 # the extraction names each swapped net's old pin, so a pin swap is timed without its new wire,
 # and a run with 25 swaps lost 0.23 ns of its repaired slack once the changed nets were routed
 # again (runs/release22.rst)
