@@ -1,6 +1,60 @@
 Releases
 ========
 
+Releases 1.5 and 2.2
+--------------------
+
+Releases 1.5 (87.5 MHz) and 2.2 (100 MHz) mend two more faults of the
+RTL, found at the ports at the window sizes that the specification allows
+beyond 3x3:
+
+* While a write of history waits, the read of a flagged word is not
+  issued, so timer lines and lines of one clock that request reads on
+  consecutive clocks no longer drop the write of an unflagged word. The
+  fault also shows at 3x3, with one-pixel subframes cut one after another.
+* A later line that starts on the clock on which the timer line of the
+  row whose slot it takes starts writes the row buffer one clock late, so
+  the timer line reads that row as it was (:doc:`spec`, memories). This
+  cannot happen at 3x3, and the holding path is built at 5x5 and 7x7 only.
+
+Both grades are rebuilt from synthesis, with a second repair of each
+routed base at sign-off's slow-corner RC (:doc:`floorplan`). The
+configurations are those of releases 1.4 and 2.1.
+
+**Release 1.5 is signed off. Release 2.2 is not.** The release run
+(``runs/release22.rst``) gave SIGNOFF PASS on both 1.5 revisions with
+``signoff run --record`` and ``lock`` judged, and every own check passed
+on them. Both 2.2 revisions miss setup at the slow corner by 0.069 ns on
+seven paths of the reciprocal, each of which carries a chain of 18 to 20
+single-fanout rebuffer cells left by the earlier repairs
+(``signoff/pending``). Their other checks pass.
+
+====================================  ==============  ==============  ==============  ==============  =================
+figure                                1.5 base        1.5 south       2.2 base        2.2 south       limit
+====================================  ==============  ==============  ==============  ==============  =================
+setup WNS, slow, max RC (ns)          +0.672          +0.672          -0.069          -0.069          0
+hold WNS, fast, min RC (ns)           +0.047          +0.047          +0.027          +0.027          0
+clock insertion / skew (ns)           2.759/0.549     2.759/0.549     2.831/0.535     2.831/0.535     3.0/0.6
+power / clock network (mW)            91.94/16.58     91.99/16.58     107.84/18.86    107.90/18.86    95/20, 108.5/22.8
+IR drop (%)                           0.097           0.097           0.111           0.111           3
+cells changed in metal                -               0 (77 nets)     -               0 (77 nets)     0
+spare cells, share                    1,889, 2.71%    the same        1,910, 2.47%    the same        1 to 3%
+largest spare distance (um)           245.2           the same        324.0           the same        250
+logic / synthesized cells             45,381/90,409   the same        45,304/90,246   the same        64,000/96,000
+====================================  ==============  ==============  ==============  ==============  =================
+
+The clock figures come from the own clock report on the extracted
+databases (``make clock-14``, ``make clock-100``). On both 1.5 revisions
+the own checks passed: the spare report with its self-test and the spare
+pool check, the clock report, scan shift through all nine chains with the
+spare flops skipped, the four-state check, the floorplan and ECO checks
+with their self-tests, the subframe-order bench on both gate netlists
+(12 of 12 each) and the window bench. On the 2.2 revisions the same
+checks and the history assertion on its mutated RTL passed, but the spare
+report failed on distance. The hand-off views of all four revisions were
+written from the run's databases. ``signoff run --release`` and the kit's
+extra DRC rules were not run on these releases.
+
 Releases 1.4 and 2.1
 --------------------
 

@@ -649,3 +649,23 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - -
      - 10 of 10 new runs fail before, all 25 runs pass after
      - :doc:`conflict_mend`
+   * - release run of releases 1.5 and 2.2, first attempt (``make signoff`` in a clean clone beside the checkout)
+     - e803d01
+     - both bases to GDS and signed off; SIGNOFF FAIL on both (1.5 ``electrical``, 2.2 ``slack``); 2 h 49 min, 30.8 GB summed
+     - 2.2 -0.092, recovery -0.426
+     - -
+     - not read
+     - 0
+     - 0 (router)
+     - 2 pins 0.21 ns over the slew limit on the 1.5 base
+     - :doc:`release22`
+   * - release run of releases 1.5 and 2.2, kept attempt (second repair at sign-off's RC, same build folder)
+     - 6069f55
+     - all four revisions to GDS; SIGNOFF PASS on 1.5 (29, 30), SIGNOFF FAIL on 2.2 on ``slack`` alone; 2.2 spare distance 324.0 um
+     - 1.5 +0.672, 2.2 -0.069 (max RC)
+     - 2.2 -0.279
+     - 1.5 +0.047, 2.2 +0.027 (fast)
+     - 0
+     - 0 (main deck)
+     - 1.5 91.94 mW, 2.2 107.84 mW; insertion 2.759 and 2.831 ns, skew 0.549 and 0.535 ns; 0 cells changed in metal, 77 nets each
+     - :doc:`release22`
