@@ -175,6 +175,7 @@ SOURCES100 = $(shell python3 -c "import json; print(' '.join(json.load(open('des
 ORFS100 = $(FLOW100) WORK_HOME=$(WORK100) VERILOG_FILES="$(abspath $(SOURCES100))"
 CONSTRAINTS100 = constraints/paua_tdn_100.sdc
 PLACE_SCRIPTS100 = $(PLACE_SCRIPTS) flow/config_100.mk flow/place_repair_100.tcl
+CLOCK_SCRIPTS100 = $(CLOCK_SCRIPTS) flow/post_cts_100.tcl
 
 # stamps of their own, so that the two grades' flows can run side by side
 $(STAMPS)/synth100.sha: $(SOURCES100) $(CONSTRAINTS100) flow/config.mk flow/config_100.mk $(TOOLS) FORCE
@@ -183,7 +184,7 @@ $(STAMPS)/synth100.sha: $(SOURCES100) $(CONSTRAINTS100) flow/config.mk flow/conf
 $(STAMPS)/floorplan100.sha: $(CONSTRAINTS100) $(PLACE_SCRIPTS100) FORCE
 	$(content_stamp)
 
-$(STAMPS)/clock100.sha: $(CLOCK_SCRIPTS) FORCE
+$(STAMPS)/clock100.sha: $(CLOCK_SCRIPTS100) FORCE
 	$(content_stamp)
 
 $(STAMPS)/route100.sha: $(ROUTE_SCRIPTS) FORCE

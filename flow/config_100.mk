@@ -8,3 +8,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # placement: setup repair ahead of legalization
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair_100.tcl
+
+# clock tree: tree roots left away from the functional flops are moved back to them first
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts_100.tcl
