@@ -176,6 +176,7 @@ ORFS100 = $(FLOW100) WORK_HOME=$(WORK100) VERILOG_FILES="$(abspath $(SOURCES100)
 CONSTRAINTS100 = constraints/paua_tdn_100.sdc
 PLACE_SCRIPTS100 = $(PLACE_SCRIPTS) flow/config_100.mk flow/place_repair_100.tcl
 CLOCK_SCRIPTS100 = $(CLOCK_SCRIPTS) flow/post_cts_100.tcl
+UNBUFFER_SCRIPTS100 = flow/route_unbuffer_100.tcl flow/held_nets.tcl flow/antennas.tcl
 
 # stamps of their own, so that the two grades' flows can run side by side
 $(STAMPS)/synth100.sha: $(SOURCES100) $(CONSTRAINTS100) flow/config.mk flow/config_100.mk $(TOOLS) FORCE
@@ -197,6 +198,9 @@ $(STAMPS)/repair100.sha: $(REPAIR_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(STAMPS)/slow_rc100.sha: $(SLOW_RC_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/unbuffer100.sha: $(UNBUFFER_SCRIPTS100) FORCE
 	$(content_stamp)
 
 .PHONY: synth-100 place-100 cts-100 grt-100 route-100 gds-100
@@ -249,9 +253,16 @@ $(RESULTS100)/5_6_route_repair_slow_rc.odb: $(RESULTS100)/5_5_route_repair.odb $
 	cp $@ $(RESULTS100)/5_route.odb
 	touch $@
 
+# buffers that drive one pin a few um away, taken out of the paths that still fail at sign-off's
+# slow-corner RC (flow/route_unbuffer_100.tcl)
+$(RESULTS100)/5_7_route_unbuffer.odb: $(RESULTS100)/5_6_route_repair_slow_rc.odb $(STAMPS)/unbuffer100.sha
+	$(ORFS100) run RUN_SCRIPT=$(CURDIR)/flow/route_unbuffer_100.tcl RUN_LOG_NAME_STEM=5_7_route_unbuffer
+	cp $@ $(RESULTS100)/5_route.odb
+	touch $@
+
 gds-100: $(RESULTS100)/6_final.gds
 
-$(RESULTS100)/6_final.gds: $(RESULTS100)/5_6_route_repair_slow_rc.odb
+$(RESULTS100)/6_final.gds: $(RESULTS100)/5_7_route_unbuffer.odb
 	$(ORFS100) clean_finish
 	$(ORFS100) finish
 
