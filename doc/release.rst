@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 (100 MHz) is release 2.2 laid out again from synthesis, with
+the same RTL, constraints and sign-off configurations. Release 1.5 is
+unchanged. Three changes to the 100 MHz flow close setup and the spare
+reach, and no file that the 87.5 MHz flow reads changed
+(:doc:`floorplan`, changes at 100 MHz):
+
+* The placement repair's runs of single-fanout ``rebuffer`` cells, pure
+  delay on side paths of the reciprocal, are removed, and the repair runs
+  again without buffering (``flow/place_repair_100.tcl``).
+* A tap's tree root that the tree builder leaves beyond the spare plan's
+  reach is moved to the centre of the tap's functional flops
+  (``flow/post_cts_100.tcl``). On the 2.3 placement no root needed it.
+* After the second repair, buffers that drive one pin within 20 um are
+  taken out of the paths that still fail at sign-off's slow-corner RC,
+  and their nets are routed again (``flow/route_unbuffer_100.tcl``, 20
+  buffers).
+
+**Releases 1.5 and 2.3 are signed off.** The release run
+(``runs/release23.rst``) gave SIGNOFF PASS on all four revisions with
+``signoff run --record``, and every own check passed on them.
+``signoff run --release`` passed on both 1.5 revisions (30 and 31
+checks).
+
+====================================  ==============  ==============  ==============  ==============  =================
+figure                                1.5 base        1.5 south       2.3 base        2.3 south       limit
+====================================  ==============  ==============  ==============  ==============  =================
+setup WNS, slow, max RC (ns)          +0.672          +0.672          +0.072          +0.072          0
+hold WNS, fast, min RC (ns)           +0.047          +0.047          +0.049          +0.049          0
+clock insertion / skew (ns)           2.759/0.549     2.759/0.549     2.877/0.548     2.877/0.548     3.0/0.6
+power / clock network (mW)            91.94/16.26     91.99/16.26     107.69/18.37    107.75/18.37    95/20, 108.5/22.8
+IR drop (%)                           0.097           0.097           0.111           0.111           3
+cells changed in metal                -               0 (77 nets)     -               0 (77 nets)     0
+spare cells, share                    1,889, 2.71%    the same        1,868, 2.41%    the same        1 to 3%
+largest spare distance (um)           245.2           the same        242.1           the same        250
+logic / synthesized cells             45,381/90,409   the same        45,304/90,246   the same        64,000/96,000
+====================================  ==============  ==============  ==============  ==============  =================
+
+The clock figures come from the own clock report on the extracted
+databases (``make clock-14``, ``make clock-100``). The clock network is
+the power of the clock tree's buffers, its delay stages and the clock
+gates in the sign-off run's power of each instance
+(``flow/power_groups.py``); the 16.58 mW given for the same 1.5 base in
+release 2.2 was not recorded with its method. On all four revisions the
+own checks passed: the spare report with its self-test and the spare
+pool check, the clock report, scan shift through all nine chains with the
+spare flops skipped, the four-state check, the floorplan and ECO checks
+with their self-tests, the subframe-order bench on each gate netlist
+(12 of 12), the window bench and, at 100 MHz, the history assertion on
+its mutated RTL. The hand-off views of all four revisions were written
+from the run's databases. ``signoff run --release`` was not run on the
+2.3 revisions, and the kit's extra DRC rules were not run on either
+release.
+
 Releases 1.5 and 2.2
 --------------------
 
@@ -26,8 +82,8 @@ configurations are those of releases 1.4 and 2.1.
 ``signoff run --record`` and ``lock`` judged, and every own check passed
 on them. Both 2.2 revisions miss setup at the slow corner by 0.069 ns on
 seven paths of the reciprocal, each of which carries a chain of 18 to 20
-single-fanout rebuffer cells left by the earlier repairs
-(``signoff/pending``). Their other checks pass.
+single-fanout rebuffer cells left by the earlier repairs. Their other
+checks pass. Release 2.3 replaces release 2.2.
 
 ====================================  ==============  ==============  ==============  ==============  =================
 figure                                1.5 base        1.5 south       2.2 base        2.2 south       limit
@@ -375,16 +431,16 @@ unchanged ``eco/south_pins.tcl`` on the fixed base (``make eco-fix``).
 The ECO
 ~~~~~~~
 
-====================================  ==============  ==================
-figure                                fixed base      fixed south-pin
-====================================  ==============  ==================
-start                                 1.1 base        fixed base
-cells added (logic, register, fill)   21 (12 gates, the register, 8 fill cells)        36
-cells removed                         19 fill cells        0
-cells resized or moved                0               0
-added register                        ``giving_way``  -
-clock tree                            one sink added  unchanged
-====================================  ==============  ==================
+====================================  ==========================================  ==================
+figure                                fixed base                                  fixed south-pin
+====================================  ==========================================  ==================
+start                                 1.1 base                                    fixed base
+cells added (logic, register, fill)   21 (12 gates, the register, 8 fill cells)   36
+cells removed                         19 fill cells                               0
+cells resized or moved                0                                           0
+added register                        ``giving_way``                              -
+clock tree                            one sink added                              unchanged
+====================================  ==========================================  ==================
 
 The twelve gates sit at the timer's decisions: ``abort``, ``cut`` and
 ``fire_due``, found in the gate netlist by simulation against the RTL's

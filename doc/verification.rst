@@ -533,8 +533,9 @@ drives the ``dropped_rows`` input at 3x3, 5x5 and 7x7.
 Releases 1.5 and 2.2
 --------------------
 
-Two further faults showed at the ports at window sizes beyond 3x3, and one
-of them also at 3x3. Each has window-bench cases of both grades that fail
+Release 2.3 has the RTL, benches and cases of release 2.2; only its
+layout is new. Two further faults showed at the ports at window sizes
+beyond 3x3, and one of them also at 3x3. Each has window-bench cases of both grades that fail
 on the RTL before the mend and pass after it. ``make cases-check`` now
 regenerates 451 files.
 

@@ -669,3 +669,33 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck)
      - 1.5 91.94 mW, 2.2 107.84 mW; insertion 2.759 and 2.831 ns, skew 0.549 and 0.535 ns; 0 cells changed in metal, 77 nets each
      - :doc:`release22`
+   * - ``signoff run --release`` on both 1.5 revisions (release run's databases)
+     - 3105871 (1.5 inputs of 6069f55)
+     - SIGNOFF PASS (30 and 31)
+     - +0.672
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0 (main deck)
+     - mutants with the locked bench alone 86.7% and 70%
+     - :doc:`release23`
+   * - release run of releases 1.5 and 2.3, first attempt (2.3 base from synthesis on the 2.2 run's build folder)
+     - 3105871
+     - 2.3 base to GDS; stopped during its sign-off run
+     - -0.127 (second repair at sign-off's RC)
+     - -
+     - +0.056 (fast, flow's own)
+     - 0
+     - 0 (router)
+     - 118 rebuffer cells removed at placement; 87 spare groups
+     - :doc:`release23`
+   * - release run of releases 1.5 and 2.3, kept attempt (last 100 MHz stage added, same build folder)
+     - af2403a (2.3 base sign-off at 8f4176c)
+     - all four revisions to GDS; SIGNOFF PASS (29, 30, 29, 30); every own check passes
+     - 1.5 +0.672, 2.3 +0.072 (max RC)
+     - 0
+     - 1.5 +0.047, 2.3 +0.049 (fast)
+     - 0
+     - 0 (main deck)
+     - 1.5 91.94 mW, 2.3 107.69 mW; insertion 2.759 and 2.877 ns, skew 0.549 and 0.548 ns; 20 buffers taken out by the last stage; 0 cells changed in metal, 77 nets each
+     - :doc:`release23`

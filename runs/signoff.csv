@@ -16,37 +16,37 @@ paua_tdn,timed_endpoints,43858
 paua_tdn,wire_length_um,4.7705e+06
 paua_tdn_100,bench_latency_margin_clocks,10
 paua_tdn_100,bench_pixels_per_clock,1
-paua_tdn_100,cell_area_um2,1.16405e+06
+paua_tdn_100,cell_area_um2,1.1628e+06
 paua_tdn_100,core_area_um2,1.2125e+07
 paua_tdn_100,die_area_um2,1.22798e+07
-paua_tdn_100,excepted_endpoints,16708
+paua_tdn_100,excepted_endpoints,16706
 paua_tdn_100,exceptions,11
-paua_tdn_100,hold_slack_ns,0.027446
+paua_tdn_100,hold_slack_ns,0.048644
 paua_tdn_100,max_delays_ns,10
 paua_tdn_100,multicycles,3
 paua_tdn_100,period_ns,10
-paua_tdn_100,power_mw,107.842
-paua_tdn_100,setup_slack_ns,-0.06859
+paua_tdn_100,power_mw,107.69
+paua_tdn_100,setup_slack_ns,0.071593
 paua_tdn_100,synth_cells,90246
-paua_tdn_100,timed_endpoints,43927
-paua_tdn_100,wire_length_um,4.90664e+06
+paua_tdn_100,timed_endpoints,43926
+paua_tdn_100,wire_length_um,4.90674e+06
 paua_tdn_100_eco,bench_latency_margin_clocks,10
 paua_tdn_100_eco,bench_pixels_per_clock,1
-paua_tdn_100_eco,cell_area_um2,1.16405e+06
+paua_tdn_100_eco,cell_area_um2,1.1628e+06
 paua_tdn_100_eco,core_area_um2,1.2125e+07
 paua_tdn_100_eco,die_area_um2,1.22798e+07
 paua_tdn_100_eco,eco_changed_cells,0
-paua_tdn_100_eco,excepted_endpoints,16708
+paua_tdn_100_eco,excepted_endpoints,16706
 paua_tdn_100_eco,exceptions,11
-paua_tdn_100_eco,hold_slack_ns,0.027446
+paua_tdn_100_eco,hold_slack_ns,0.048644
 paua_tdn_100_eco,max_delays_ns,10
 paua_tdn_100_eco,multicycles,3
 paua_tdn_100_eco,period_ns,10
-paua_tdn_100_eco,power_mw,107.901
-paua_tdn_100_eco,setup_slack_ns,-0.06859
+paua_tdn_100_eco,power_mw,107.748
+paua_tdn_100_eco,setup_slack_ns,0.071593
 paua_tdn_100_eco,synth_cells,90246
-paua_tdn_100_eco,timed_endpoints,43927
-paua_tdn_100_eco,wire_length_um,4.93315e+06
+paua_tdn_100_eco,timed_endpoints,43926
+paua_tdn_100_eco,wire_length_um,4.93326e+06
 paua_tdn_eco,bench_latency_margin_clocks,10
 paua_tdn_eco,bench_pixels_per_clock,1
 paua_tdn_eco,cell_area_um2,1.06007e+06

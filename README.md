@@ -8,7 +8,7 @@ held in ten SRAM banks, unwraps the two modulation frequencies into depth
 and streams 32-bit depth words out with a fixed latency. Registers sit on
 the chip's 8-bit register ring. The block is one flat level, `paua_tdn`,
 on IHP SG13G2 with 16 SRAM macros, in two speed grades: 87.5 MHz
-(release 1.5) and 100 MHz (release 2.2).
+(release 1.5) and 100 MHz (release 2.3).
 
 ![layout](doc/images/spares.png)
 
@@ -20,26 +20,25 @@ over the channel and the bank lanes, with the 36 corridor buffers at the
 east end of the south bank row. `doc/images/routed.png` shows the
 standard cells as well.*
 
-**Status: release 1.5 (87.5 MHz) is signed off. Release 2.2 (100 MHz) is
-not: its base and south-pin revision miss setup by 0.069 ns at the slow
-corner (`signoff/pending`).** Both grades carry the RTL of releases 1.4
-and 2.1 with two more faults mended, a history write lost when timer
-lines request reads on consecutive clocks and a row-buffer word read and
-written on one clock (`runs/conflict_mend.rst`), and both are rebuilt
-from synthesis. Each grade is a base with its spare groups placed before
-the clock tree, and a south-pin revision made on the routed base in metal
-only, with 0 cells changed. `make signoff` builds and signs off all four
-revisions. The release run (`runs/release22.rst`) started from a clean
-clone of commit e803d01. Its first attempt failed sign-off on both bases,
-and a second repair at sign-off's slow-corner RC was added to both flows
-(`flow/route_repair_slow_rc.tcl`). The kept attempt (commit 6069f55) ran
-`make signoff` again on the same build folder, which redid every stage
-after the first route repair; its last phase was started by hand with the
-same targets, since the failed 2.2 base sign-off stopped the make. It gave SIGNOFF PASS on both 1.5 revisions
-and SIGNOFF FAIL on both 2.2 revisions, on setup alone: seven reciprocal
-paths that carry chains of rebuffer cells from the earlier repairs. The
-hand-off views of all four revisions are written from these databases,
-the 2.2 ones from its best routed database as it stands.
+**Status: releases 1.5 (87.5 MHz) and 2.3 (100 MHz) are signed off, each
+as a base and a south-pin revision.** Both grades carry the RTL of
+releases 1.4 and 2.1 with two more faults mended, a history write lost
+when timer lines request reads on consecutive clocks and a row-buffer
+word read and written on one clock (`runs/conflict_mend.rst`). Each
+grade is a base with its spare groups placed before the clock tree, and
+a south-pin revision made on the routed base in metal only, with 0 cells
+changed. `make signoff` builds and signs off all four revisions. Release
+2.3 is the 100 MHz base laid out again with three changes to its flow,
+after release 2.2 missed setup by 0.069 ns and its spare report failed
+(`runs/release22.rst`, `runs/release23.rst`). The release run of 1.5 and
+2.3 was a clean clone's `make signoff` on the build folder of the 2.2
+run, whose content stamps redid every 100 MHz stage from synthesis and
+no 87.5 MHz stage. Its first attempt (commit 3105871) still missed setup
+on the 2.3 base and was stopped; the kept attempt (commit af2403a) added
+the last 100 MHz stage, and its sign-off run of the 2.3 base was run
+again by hand at commit 8f4176c, which only removes the 2.2 setup rows
+from `signoff/pending`. The last phase was started by hand with the
+Makefile's own targets. It gave SIGNOFF PASS on all four revisions.
 
 The flows of releases 1.1 to 1.3 (the functional ECO `eco/timer_fix.tcl`,
 the spare stage on a routed base `eco/spare_cells.tcl`, the metal-only
@@ -51,35 +50,36 @@ signoff` build releases 1.3 and 2.0.
 
 ## Targets and results
 
-Figures come from the release run's kept attempt at commit 6069f55
-(`runs/release22.rst`): `signoff run --record` on each revision and the
-project's own checks on the same databases. Timing is at the slow corner
-(1.08 V, 125 C) with maximum RC, 5% OCV and 0.35 ns of setup uncertainty,
-in both modes; hold is at the fast corner with minimum RC. Earlier
-releases are in `doc/release.rst`.
+Figures come from the release run's kept attempt (`runs/release23.rst`):
+`signoff run --record` on each revision, at commit af2403a for the 1.5
+revisions and the 2.3 south-pin revision and at 8f4176c for the 2.3 base,
+and the project's own checks on the same databases. Timing is at the
+slow corner (1.08 V, 125 C) with maximum RC, 5% OCV and 0.35 ns of setup
+uncertainty, in both modes; hold is at the fast corner with minimum RC.
+Earlier releases are in `doc/release.rst`.
 
-| target | specification | 1.5 base (87.5 MHz) | 1.5 south-pin | 2.2 base (100 MHz) | 2.2 south-pin |
+| target | specification | 1.5 base (87.5 MHz) | 1.5 south-pin | 2.3 base (100 MHz) | 2.3 south-pin |
 |---|---|---|---|---|---|
-| pixel clock | 87.5 MHz (11.428 ns); 2.x: 100 MHz (10.0 ns) | setup WNS +0.672 ns | +0.672 ns | **setup WNS -0.069 ns (open)** | **-0.069 ns (open)** |
-| hold | no violation, slow and fast corners | WNS +0.047 ns (fast) | +0.047 ns | WNS +0.027 ns (fast) | +0.027 ns |
-| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass; port-register skew 0.091 ns | taps 5.1 ns, depth 6.2 ns; `sdc`, `constrained` pass | in the SDC; `sdc`, `constrained` pass; port-register skew 0.136 ns | taps 5.1 ns, depth 6.2 ns; `sdc`, `constrained` pass |
-| clock insertion delay | at most 3.0 ns | 2.759 ns (`make clock-14`, extracted) | 2.759 ns | 2.831 ns (`make clock-100`) | 2.831 ns |
-| clock skew | at most 0.6 ns | 0.549 ns | 0.549 ns | 0.535 ns | 0.535 ns |
-| clock slew | 150 ps at typical | 111.6 ps | 111.6 ps | 145.6 ps | 145.6 ps |
+| pixel clock | 87.5 MHz (11.428 ns); 2.x: 100 MHz (10.0 ns) | setup WNS +0.672 ns | +0.672 ns | setup WNS +0.072 ns | +0.072 ns |
+| hold | no violation, slow and fast corners | WNS +0.047 ns (fast) | +0.047 ns | WNS +0.049 ns (fast) | +0.049 ns |
+| port budgets | taps 4.0 / 5.1 ns, depth 4.6 / 6.2 ns, ring 16 ns | in the SDC; `sdc`, `constrained` pass; port-register skew 0.091 ns | taps 5.1 ns, depth 6.2 ns; `sdc`, `constrained` pass | in the SDC; `sdc`, `constrained` pass; port-register skew 0.154 ns | taps 5.1 ns, depth 6.2 ns; `sdc`, `constrained` pass |
+| clock insertion delay | at most 3.0 ns | 2.759 ns (`make clock-14`, extracted) | 2.759 ns | 2.877 ns (`make clock-100`) | 2.877 ns |
+| clock skew | at most 0.6 ns | 0.549 ns | 0.549 ns | 0.548 ns | 0.548 ns |
+| clock slew | 150 ps at typical | 111.6 ps | 111.6 ps | 131.9 ps | 131.9 ps |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | met | met | met | met |
 | throughput, latency | 1 pixel per clock; h line periods + 40 clocks | 1.0; 10 clocks of margin (bench) | the same | 1.0; 10 clocks of margin (bench at 10 ns) | the same |
-| power | 95 mW at 87.5 MHz; 108.5 mW at 100 MHz; typical, workload | 91.94 mW | 91.99 mW | 107.84 mW | 107.90 mW |
-| clock network power | 20 mW; 22.8 mW at 100 MHz | 16.58 mW | 16.58 mW | 18.86 mW | 18.86 mW |
+| power | 95 mW at 87.5 MHz; 108.5 mW at 100 MHz; typical, workload | 91.94 mW | 91.99 mW | 107.69 mW | 107.75 mW |
+| clock network power | 20 mW; 22.8 mW at 100 MHz | 16.26 mW (tree, delay stages and gates, `flow/power_groups.py`) | 16.26 mW | 18.37 mW | 18.37 mW |
 | static IR drop | within 3% per rail | 0.097% worst rail | 0.097% | 0.111% | 0.111% |
 | outline, pin edges | about 3:2 at 54%; taps west, depth east (ECO: east half of south edge), ring north | as fixed at RTL freeze, 57.1% final | depth pins on the south edge | the same outline, 57.7% final | depth pins on the south edge |
 | routing, antennas, DRC, LVS | clean, no waiver | 0, 0, main deck 0 markers, LVS passes | the same | the same | the same |
-| spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,889 with 357 ties, 2.71%; every kind within 245.2 um | 36 corridor buffers used | 1,910 with 361 ties, 2.47%; **13 kinds up to 324.0 um away (open)** | 36 corridor buffers used |
+| spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,889 with 357 ties, 2.71%; every kind within 245.2 um | 36 corridor buffers used | 1,868 with 353 ties, 2.41%; every kind within 242.1 um | 36 corridor buffers used |
 | ECO size, clock tree | at most 400 cells; clock tree kept | - | 0 cells changed (`frozen` with `base_layers`, `clock_tree`, `outline`; 77 nets rerouted) | - | 0 cells changed (77 nets rerouted) |
 | equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass | the same | `rtl`, `equiv` pass | the same |
 | size | 64,000 logic cells; 96,000 synthesized | 45,381 logic cells; 90,409 synthesized | the same | 45,304 logic cells; 90,246 synthesized | the same |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 90% (three benches) | the same | 86.7%, 90% (three benches) | the same |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 90% (three benches); 86.7%, 70% (locked bench, `--release`) | the same | 86.7%, 90% (three benches) | the same |
 | coverage | 90% of lines and branches | 100%, 99.1% | the same | 100%, 99.1% | the same |
-| verdict | SIGNOFF PASS | PASS (29) | PASS (30) | FAIL on `slack` (28 of 29) | FAIL on `slack` (29 of 30) |
+| verdict | SIGNOFF PASS | PASS (29); `--release` PASS (30) | PASS (30); `--release` PASS (31) | PASS (29) | PASS (30) |
 
 ## What is closed and what is open
 
@@ -105,36 +105,43 @@ Closed:
   leaf, power recovery before hold repair, global and detailed routing
   with layer jumpers for the antenna rule, a two-pass clock trim, a
   repair on the routed database from its own extraction and a second one
-  at sign-off's slow-corner RC, fill and GDS;
+  at sign-off's slow-corner RC, fill and GDS; at 100 MHz also the
+  removal of the placement repair's rebuffer runs, the move of tree roots
+  left out of the spares' reach, and a last stage that takes single-load
+  buffers out of the paths that still fail (`doc/floorplan.rst`);
 - the south-pin revision of each grade in metal only on its routed base,
   with 0 cells changed and the clock tree kept (`eco/south_pins_metal.tcl`,
   `eco/metal_only.tcl`);
-- release 1.5 on both revisions: SIGNOFF PASS and every own check
-  (`make checks-14`);
+- release 1.5 on both revisions: SIGNOFF PASS, `signoff run --release`
+  PASS and every own check (`make checks-14`);
+- release 2.3 on both revisions: SIGNOFF PASS and every own check
+  (`make checks-100`);
 - the hand-off views of all four revisions (`make views views-eco
-  views-100 views-eco-100`), written from the release run's databases,
-  the 2.2 ones from its best routed database as it stands;
+  views-100 views-eco-100`), written from the release run's databases;
 - design reviews R1 to R24 (`doc/design_review.rst`).
 
 Open:
-- release 2.2 is not signed off. Both revisions miss setup by 0.069 ns at
-  the slow corner on seven reciprocal paths, each with a chain of 18 to 20
-  single-fanout rebuffer cells left by the earlier timing repairs, which
-  the second repair without pin swaps cannot shorten and which
-  `remove_buffers` cannot take out of the routed database while
-  incremental global routing runs (GRT-0703). Removing them on a copy
-  that was not routed gave +0.032 ns. The 2.2 spare report also fails on
-  distance, 13 kinds being up to 324.0 um from the clock tap buffers of
-  the north-east bank lane (`signoff/pending`, `runs/release22.rst`). All
-  other checks of both revisions pass;
+- `signoff run --release` was not run on the 2.3 revisions in the
+  release run, and the kit's extra DRC rules were not run on releases
+  1.5 and 2.3;
+- the final 2.3 base keeps 32 cells in runs of single-fanout rebuffer
+  cells (the longest of 13) that the repair at global routing strung
+  after the placement repair's runs were removed; the last stage took out
+  only the buffers of paths within 0.1 ns of failing, and these stay;
+- the move of tree roots out of the spares' reach (`flow/post_cts_100.tcl`)
+  moved one root on release 2.2's placement, in a session on a copy, and
+  none in the 2.3 run, so it has not acted in a release;
+- the flow's stock final report reads a worst static IR drop of 3.24%
+  (VDD) and 3.73% (VSS) on the 2.3 base and 3.08% and 2.80% on the 1.5
+  base, with its own supply points and activity, against 0.111% and
+  0.097% from sign-off's `grid` check with the feed points at the chip's
+  TopMetal2 strap crossings; the difference was not analysed;
 - the first route repair swaps pins without routing the swapped nets
-  again (20 cells on the 2.2 base), so those wires still reach the pins
+  again (9 cells on the 2.3 base), so those wires still reach the pins
   that the swap gave up; LVS and `routing` pass on all four revisions;
-- `signoff run --release` and the kit's extra DRC rules were not run on
-  releases 1.5 and 2.2;
-- at a release only the locked bench counts for mutants, and its control
-  figure stood at its bar of 70% in release 1.4; it was not re-measured
-  with the locked bench alone on the new RTL.
+- at a release only the locked bench counts for mutants: with it alone
+  the 1.5 RTL reaches 86.7% and 70% in control, the control figure at its
+  bar (`signoff run --release`); the 2.3 RTL was not measured so.
   The timer survivors 100, 101 and 107 are caught only by the
   subframe-order bench.
   Survivor 11 of the 100 MHz grade inverts a history bank's capture-gate
@@ -160,8 +167,7 @@ Open:
   1.4 to 2.2. The kit's SRAM macros are black boxes to the deck. No
   sign-off run checks layer density, and the block has no density fill
   (`doc/integration.rst`);
-- CI aims at 20 minutes; its last run passed in 1,938 s, and this release
-  adds ten window-bench runs to it;
+- CI aims at 20 minutes; its last run passed in 1,597 s;
 - the design repair on the routed database estimates wires with
   wire-load models, since its routed mode stops on a net whose guides
   miss a pin (RSZ-0074); registers near their capacitance limit get a
@@ -189,18 +195,19 @@ set, `signoff run signoff/paua_tdn_100.toml --only
 lock,design,bench,coverage,mutants` (the locked bench, the subframe-order
 bench and the status bench on the 2.0 RTL), the subframe-order bench, the
 four-state check, the history assertion's mutant and the window bench of
-release 2.2, the locked bench, the four-state check and the window bench
+release 2.3, the locked bench, the four-state check and the window bench
 of release 1.5, and beside them the 2.0 flow through detailed placement
 (spare stage included), then the floorplan and scan checks, a scan shift
 through every chain and the early sign-off on the placed 2.0 base. The
 1.5 flow is left out, because the 2.0 flow runs the same floorplan,
-placement and scan scripts. `.ci/run` pins the thread count at 8. Its last run before this release passed in 1,938 s, over the 20-minute aim, and this release adds ten window-bench runs to it.
+placement and scan scripts. `.ci/run` pins the thread count at 8. Its last run passed in 1,597 s, over
+the 20-minute aim.
 
 | target | does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | release 1.5 flow stages, each redone only when the content of its inputs changes |
-| `make synth-100`, `make place-100`, `make cts-100`, `make grt-100`, `make route-100`, `make gds-100` | the same for release 2.2 |
-| `make clock-trim`, `make route-repair` | the clock trim and the first repair on the routed database, in the chain to GDS with the second repair at sign-off's slow-corner RC |
+| `make synth-100`, `make place-100`, `make cts-100`, `make grt-100`, `make route-100`, `make gds-100` | the same for release 2.3 |
+| `make clock-trim`, `make route-repair` | the clock trim and the first repair on the routed database, in the chain to GDS with the second repair at sign-off's slow-corner RC and, at 100 MHz, the removal of single-load buffers from the paths that still fail |
 | `make eco`, `make eco-100` | the south-pin revision of each grade, in metal only on its routed base |
 | `make signoff` | both bases to GDS side by side, their sign-off runs beside the south-pin stages, then the south-pin revisions' sign-off runs beside the own checks (`make checks`) |
 | `make checks-14`, `make checks-100` | the own checks on both revisions of a grade: spare report, spare pool, clock report, scan shift and the subframe-order bench on each gate netlist, four-state check, floorplan and ECO checks, window bench |
