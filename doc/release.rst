@@ -24,8 +24,9 @@ reach, and no file that the 87.5 MHz flow reads changed
 **Releases 1.5 and 2.3 are signed off.** The release run
 (``runs/release23.rst``) gave SIGNOFF PASS on all four revisions with
 ``signoff run --record``, and every own check passed on them.
-``signoff run --release`` passed on both 1.5 revisions (30 and 31
-checks).
+``signoff run --release`` passed on all four (30 and 31 checks on each
+grade), with the locked bench alone at 86.7% of mutants and 70% in
+control at 87.5 MHz, and 86.7% and 75% at 100 MHz.
 
 ====================================  ==============  ==============  ==============  ==============  =================
 figure                                1.5 base        1.5 south       2.3 base        2.3 south       limit
@@ -53,9 +54,8 @@ spare flops skipped, the four-state check, the floorplan and ECO checks
 with their self-tests, the subframe-order bench on each gate netlist
 (12 of 12), the window bench and, at 100 MHz, the history assertion on
 its mutated RTL. The hand-off views of all four revisions were written
-from the run's databases. ``signoff run --release`` was not run on the
-2.3 revisions, and the kit's extra DRC rules were not run on either
-release.
+from the run's databases. The kit's extra DRC rules were not run on
+either release.
 
 Releases 1.5 and 2.2
 --------------------

@@ -699,3 +699,13 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck)
      - 1.5 91.94 mW, 2.3 107.69 mW; insertion 2.759 and 2.877 ns, skew 0.549 and 0.548 ns; 20 buffers taken out by the last stage; 0 cells changed in metal, 77 nets each
      - :doc:`release23`
+   * - ``signoff run --release`` on both 2.3 revisions (release run's databases)
+     - 8f4176c (flow inputs of af2403a)
+     - SIGNOFF PASS (30 and 31)
+     - +0.072
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0 (main deck)
+     - mutants with the locked bench alone 86.7% and 75%
+     - :doc:`release23`

@@ -143,8 +143,10 @@ side by side, 5 GB short of the machine's 47 GB.
 Not run
 -------
 
-``signoff run --release`` on the 2.3 revisions was not part of the
-release run. The kit's extra DRC rules were not run. The 34 cells in runs
+After the release run, ``signoff run --release`` on the 2.3 base and
+south-pin revision (6 threads each, side by side, 13:00 to 13:33) gave
+SIGNOFF PASS with 30 and 31 checks, the locked bench alone at 86.7% of
+mutants and 75% in control. The kit's extra DRC rules were not run. The 34 cells in runs
 of rebuffer cells that the repair at global routing strung on the 2.3
 base (32 at the end) were not taken out, and the root move of
 ``flow/post_cts_100.tcl`` moved no root in this run.

@@ -77,9 +77,9 @@ Earlier releases are in `doc/release.rst`.
 | ECO size, clock tree | at most 400 cells; clock tree kept | - | 0 cells changed (`frozen` with `base_layers`, `clock_tree`, `outline`; 77 nets rerouted) | - | 0 cells changed (77 nets rerouted) |
 | equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass | the same | `rtl`, `equiv` pass | the same |
 | size | 64,000 logic cells; 96,000 synthesized | 45,381 logic cells; 90,409 synthesized | the same | 45,304 logic cells; 90,246 synthesized | the same |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 90% (three benches); 86.7%, 70% (locked bench, `--release`) | the same | 86.7%, 90% (three benches) | the same |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 90% (three benches); 86.7%, 70% (locked bench, `--release`) | the same | 86.7%, 90% (three benches); 86.7%, 75% (locked bench, `--release`) | the same |
 | coverage | 90% of lines and branches | 100%, 99.1% | the same | 100%, 99.1% | the same |
-| verdict | SIGNOFF PASS | PASS (29); `--release` PASS (30) | PASS (30); `--release` PASS (31) | PASS (29) | PASS (30) |
+| verdict | SIGNOFF PASS | PASS (29); `--release` PASS (30) | PASS (30); `--release` PASS (31) | PASS (29); `--release` PASS (30) | PASS (30); `--release` PASS (31) |
 
 ## What is closed and what is open
 
@@ -114,16 +114,14 @@ Closed:
   `eco/metal_only.tcl`);
 - release 1.5 on both revisions: SIGNOFF PASS, `signoff run --release`
   PASS and every own check (`make checks-14`);
-- release 2.3 on both revisions: SIGNOFF PASS and every own check
-  (`make checks-100`);
+- release 2.3 on both revisions: SIGNOFF PASS, `signoff run --release`
+  PASS and every own check (`make checks-100`);
 - the hand-off views of all four revisions (`make views views-eco
   views-100 views-eco-100`), written from the release run's databases;
 - design reviews R1 to R24 (`doc/design_review.rst`).
 
 Open:
-- `signoff run --release` was not run on the 2.3 revisions in the
-  release run, and the kit's extra DRC rules were not run on releases
-  1.5 and 2.3;
+- the kit's extra DRC rules were not run on releases 1.5 and 2.3;
 - the final 2.3 base keeps 32 cells in runs of single-fanout rebuffer
   cells (the longest of 13) that the repair at global routing strung
   after the placement repair's runs were removed; the last stage took out
@@ -141,7 +139,7 @@ Open:
   that the swap gave up; LVS and `routing` pass on all four revisions;
 - at a release only the locked bench counts for mutants: with it alone
   the 1.5 RTL reaches 86.7% and 70% in control, the control figure at its
-  bar (`signoff run --release`); the 2.3 RTL was not measured so.
+  bar, and the 2.3 RTL 86.7% and 75% (`signoff run --release`).
   The timer survivors 100, 101 and 107 are caught only by the
   subframe-order bench.
   Survivor 11 of the 100 MHz grade inverts a history bank's capture-gate
@@ -164,7 +162,7 @@ Open:
   (`extra_rules = false`), as the command's release bars do for a block
   of over 10,000 cells. They ran with no marker on the GDS of releases 1.3
   and 2.0 (`runs/drc_deck.rst`) and were not run on the GDS of releases
-  1.4 to 2.2. The kit's SRAM macros are black boxes to the deck. No
+  1.4 to 2.3. The kit's SRAM macros are black boxes to the deck. No
   sign-off run checks layer density, and the block has no density fill
   (`doc/integration.rst`);
 - CI aims at 20 minutes; its last run passed in 1,597 s;
