@@ -690,7 +690,7 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 118 rebuffer cells removed at placement; 87 spare groups
      - :doc:`release23`
    * - release run of releases 1.5 and 2.3, kept attempt (last 100 MHz stage added, same build folder)
-     - af2403a (2.3 base sign-off at 8f4176c)
+     - af2403a (sign-off of the 1.5 base); 8f4176c (the other three and the own checks)
      - all four revisions to GDS; SIGNOFF PASS (29, 30, 29, 30); every own check passes
      - 1.5 +0.672, 2.3 +0.072 (max RC)
      - 0

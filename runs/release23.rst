@@ -93,7 +93,7 @@ That run was stopped at 11:52, the 2.2 setup rows were removed from
 fast-forwarded, and ``make signoff-100-run`` ran by hand (11:52 to
 12:35). The make stopped after its second phase because of the stopped
 run, and its last phase (``eco-signoff-run eco-signoff-100-run checks``)
-was started by hand at 12:14 with the Makefile's own targets and thread
+was started by hand at 12:14, at commit 8f4176c, with the Makefile's own targets and thread
 counts; it ended at 13:00 with exit status 0. ``make views views-eco
 views-100 views-eco-100 image image-100`` ran from 12:31 to 12:45.
 ``signoff run --record`` printed::

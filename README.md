@@ -52,8 +52,8 @@ signoff` build releases 1.3 and 2.0.
 
 Figures come from the release run's kept attempt (`runs/release23.rst`):
 `signoff run --record` on each revision, at commit af2403a for the 1.5
-revisions and the 2.3 south-pin revision and at 8f4176c for the 2.3 base,
-and the project's own checks on the same databases. Timing is at the
+base and at 8f4176c for the other three, and the project's own checks on
+the same databases at 8f4176c. Timing is at the
 slow corner (1.08 V, 125 C) with maximum RC, 5% OCV and 0.35 ns of setup
 uncertainty, in both modes; hold is at the fast corner with minimum RC.
 Earlier releases are in `doc/release.rst`.
