@@ -143,9 +143,11 @@ $(RESULTS)/5_8_macro_diodes.odb: $(RESULTS)/5_6_route_repair_slow_rc.odb $(STAMP
 
 gds: $(RESULTS)/6_final.gds
 
+# the flow's do- steps, since its own rules judge by dates and would run synthesis again in a
+# fresh checkout
 $(RESULTS)/6_final.gds: $(RESULTS)/5_8_macro_diodes.odb
 	$(ORFS) clean_finish
-	$(ORFS) finish
+	$(ORFS) do-finish do-gds
 
 # the south-pin revision, made on the routed base in metal only (eco/south_pins_metal.tcl)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/paua_tdn/ecometal
@@ -285,7 +287,7 @@ gds-100: $(RESULTS100)/6_final.gds
 
 $(RESULTS100)/6_final.gds: $(RESULTS100)/5_8_macro_diodes.odb
 	$(ORFS100) clean_finish
-	$(ORFS100) finish
+	$(ORFS100) do-finish do-gds
 
 # the 2.0 south-pin revision, made on the routed 2.0 base in metal only
 ECO_RESULTS100 = $(WORK100)/results/ihp-sg13g2/paua_tdn/ecometal
