@@ -20,17 +20,12 @@ and every output drives 20 fF.
 Views
 -----
 
-``make views`` builds the views of release 1.3, under ``build/views/metal``
-(base) and ``build/views/eco_metal`` (south-pin revision). ``make
-views-fix`` and ``make views-eco-fix`` build those of release 1.2 under
-``build/views/fix`` and ``build/views/eco_fix``, and ``make views-base``
-and ``make views-eco`` those of release 1.1 under ``build/views/base`` and
-``build/views/eco``. Release 1.2 changes the function of the frame timing
-(:doc:`spec`, early next subframe), and release 1.3 has the same function
-on base layers with spare cells, with both revisions made in metal only
-(:doc:`release`). Every release keeps the ports, pin places, clock tree
-and outline of release 1.1, and the views of release 1.3 have not yet been
-built. Each folder holds:
+The views of each revision are built from its final database by ``make
+views`` (87.5 MHz base), ``make views-eco`` (87.5 MHz south-pin revision),
+``make views-100`` and ``make views-eco-100`` (100 MHz), under
+``build/views/base``, ``eco``, ``base_100`` and ``eco_100``. Both grades
+have the same ports, outline and pin places, and each south-pin revision
+moves only the depth pins of its base. Each folder holds:
 
 =============================  ====================================================
 file                           contents
