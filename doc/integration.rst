@@ -79,23 +79,24 @@ Clocks and resets
 -----------------
 
 ``pix_clk`` is shared with the sensor interface and the output formatter,
-so the top balances them to the block's clock arrival at its registers:
+so the top balances them to the block's mean clock arrival at its port
+registers (sign-off ``clocks`` check, releases 1.7 and 2.5):
 
-=========  ======  ==========================  ==================================
-revision   corner  mean arrival at registers   earliest and latest register
-                   (sign-off ``clocks``)       (slow, 5% derates, clock report)
-=========  ======  ==========================  ==================================
-base       slow    2.503 ns                    2.173 ns and 2.769 ns
-base       typ     1.612 ns                    -
-base       fast    1.112 ns                    -
-south-pin  slow    2.503 ns                    2.173 ns and 2.769 ns
-south-pin  typ     1.612 ns                    -
-south-pin  fast    1.112 ns                    -
-=========  ======  ==========================  ==================================
+==================  =========  =========  =========
+revision            slow       typ        fast
+==================  =========  =========  =========
+87.5 MHz base       2.492 ns   1.615 ns   1.119 ns
+87.5 MHz south-pin  2.492 ns   1.615 ns   1.119 ns
+100 MHz base        2.612 ns   1.684 ns   1.162 ns
+100 MHz south-pin   2.612 ns   1.684 ns   1.162 ns
+==================  =========  =========  =========
 
-The south-pin revision keeps every clock cell of the base, and its clock
-trunk is held while the ECO's nets are routed. Its arrivals in the clock
-report equal the base's to the picosecond.
+At the slow corner with 5% derates the latest clock pin is reached at
+2.763 ns (87.5 MHz) and 2.884 ns (100 MHz), with a skew of 0.553 ns and
+0.554 ns over every register and macro clock pin (``make clock-14
+clock-100``). Each south-pin revision keeps every clock cell of its base,
+and its clock trunk is held while the ECO's nets are routed, so its
+arrivals equal the base's to the picosecond.
 
 ``ring_clk`` is asynchronous to ``pix_clk``. Both resets may be asserted
 at any time, independently.

@@ -1,6 +1,43 @@
 Releases
 ========
 
+Releases 1.7 and 2.5
+--------------------
+
+Releases 1.7 (87.5 MHz) and 2.5 (100 MHz) are releases 1.6 and 2.4 laid
+out again from the clock trim, with the same RTL, constraints and
+sign-off configurations. The one change is in the copy of the held
+``pix_clk`` trunk nets that the routed-database stages keep while they
+route (``flow/held_nets.tcl``). It now includes the wires' minimum-area
+patches, so the router keeps its spacing to them (:doc:`floorplan`). The
+diode stage of release 2.4 had routed two SRAM tie nets 0.17 um from such
+patches on Metal2.
+
+**Releases 1.7 and 2.5 are signed off.** In the release run
+(``runs/release25.rst``) all four revisions gave SIGNOFF PASS with
+``signoff run --record``, and ``signoff run --release`` passed on all
+four as well. The strict antenna check found no marker on any final GDS,
+every own check passed, and the hand-off views of all four revisions were
+written from the signed-off databases.
+
+====================================  ==============  ==============  ==============  ==============  =================
+figure                                1.7 base        1.7 south       2.5 base        2.5 south       limit
+====================================  ==============  ==============  ==============  ==============  =================
+setup WNS, slow, max RC (ns)          +0.728          +0.728          +0.071          +0.071          0
+hold WNS, fast, min RC (ns)           +0.047          +0.047          +0.049          +0.049          0
+clock insertion / skew (ns)           2.763/0.553     2.763/0.553     2.884/0.554     2.884/0.554     3.0/0.6
+power / clock network (mW)            92.04/16.29     92.09/-         107.81/18.41    107.87/-        95/20, 108.5/22.8
+IR drop (%)                           0.098           0.098           0.111           0.111           3
+routing / main-deck DRC markers       0/0             0/0             0/0             0/0             0
+strict antenna markers                0               0               0               0               0
+spare cells, share                    1,889, 2.71%    the same        1,868, 2.41%    the same        1 to 3%
+logic / synthesized cells             45,381/90,409   the same        45,304/90,246   the same        64,000/96,000
+====================================  ==============  ==============  ==============  ==============  =================
+
+Every sign-off figure that the record keeps equals that of releases 1.6
+and 2.4, since only the wires of the nets that the stages route again can
+differ. The kit's extra DRC rules were not run on these releases.
+
 Releases 1.6 and 2.4
 --------------------
 

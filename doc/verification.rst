@@ -563,7 +563,8 @@ match and only the assertion fails.
 Releases 1.6 and 2.4
 --------------------
 
-Releases 1.6 and 2.4 keep the RTL of releases 1.5 and 2.3. The
+Releases 1.6 and 2.4 keep the RTL of releases 1.5 and 2.3, and releases
+1.7 and 2.5 have the same RTL, benches and cases as 1.6 and 2.4. The
 subframe-order bench has a new run, ``cut_single_line``, for a fault that
 passed every earlier run. ``make cases-check`` now regenerates 458 files.
 

@@ -739,3 +739,33 @@ OCV and 0.35 ns setup uncertainty; hold is at the corner named.
      - 0 (main deck)
      - mutants with the locked bench alone 86.7% and 70%
      - :doc:`release24`
+   * - both bases again from the clock trim with the trunk's patches held (checkout's build folder)
+     - c82460e
+     - both bases to GDS
+     - 1.7 +0.184, 2.5 +0.066 (flow's own, sign-off's RC)
+     - -
+     - 1.7 +0.056, 2.5 +0.062 (fast, flow's own)
+     - 0
+     - 0 (router)
+     - 72 and 82 patches held with the 18 trunk nets; every stage's figures as in release 2.4
+     - :doc:`release25`
+   * - release run of releases 1.7 and 2.5 (``make signoff`` in a clean clone, 2.5 sign-off runs again in a second clone)
+     - c82460e (1.7 sign-off runs, every own check); a8ad87d (2.5 sign-off runs, pending rows removed)
+     - all four revisions to GDS; SIGNOFF PASS (30, 31, 30, 31); every own check passes
+     - 1.7 +0.728, 2.5 +0.071 (max RC)
+     - 0
+     - 1.7 +0.047, 2.5 +0.049 (fast)
+     - 0
+     - 0 on all four (main deck); strict antenna check 0 on all four
+     - 1.7 92.04 mW, 2.5 107.81 mW; insertion 2.763 and 2.884 ns, skew 0.553 and 0.554 ns
+     - :doc:`release25`
+   * - ``signoff run --release`` on all four revisions (release run's databases)
+     - a8ad87d
+     - SIGNOFF PASS (31, 32, 31, 32)
+     - +0.728, +0.071
+     - 0
+     - +0.047, +0.049 (fast)
+     - 0
+     - 0 (main deck)
+     - mutants with the locked bench alone 86.7% and 70% (87.5 MHz), 86.7% and 75% (100 MHz)
+     - :doc:`release25`

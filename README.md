@@ -8,11 +8,11 @@ held in ten SRAM banks, unwraps the two modulation frequencies into depth
 and streams 32-bit depth words out with a fixed latency. Registers sit on
 the chip's 8-bit register ring. The block is one flat level, `paua_tdn`,
 on IHP SG13G2 with 16 SRAM macros, in two speed grades: 87.5 MHz
-(release 1.6) and 100 MHz (release 2.4).
+(release 1.7) and 100 MHz (release 2.5).
 
 ![layout](doc/images/spares.png)
 
-*Release 1.6 base without its standard cells and wires: history banks on
+*Release 1.7 base without its standard cells and wires: history banks on
 the north and south edges, raw-row macros under the north lane, the
 column-statistics pairs at the west end of the channel, and the
 88 spare groups (yellow), each with a spare flop, on their lattice
@@ -20,24 +20,20 @@ over the channel and the bank lanes, with the 36 corridor buffers at the
 east end of the south bank row. `doc/images/routed.png` shows the
 standard cells as well.*
 
-**Status: release 1.6 (87.5 MHz) is signed off as a base and a south-pin
-revision. Release 2.4 (100 MHz) is not, because both its revisions fail
-`routing` and `drc` on two Metal2 spacing markers.** The two releases are
-releases 1.5 and 2.3 with
-an antenna diode beside every SRAM input and every gate that an SRAM
-output drives, placed on the routed base after its last repair
-(`flow/macro_diodes.tcl`), because the macros' own wire and gates, which
-the router's antenna check does not see, took three SRAM inputs of
-release 1.5 over the technology LEF's limit on the layout. The project's
-strict antenna check (`tests/antenna_strict.py`) runs the kit's deck on
-every final GDS with the metal inside the macros, counting a diode only
-from the metal that joins it. The RTL is that of releases 1.5 and 2.3;
-the subframe-order bench has a new run, `cut_single_line`, which catches
-a lost subframe mark on a timer line that makes output row 0 and which
-sign-off runs as a planted fault (`runs/release24.rst`). Each grade is a
-base with its spare groups placed before the clock tree, and a south-pin
-revision made on the routed base in metal only, with 0 cells changed.
-`make signoff` builds and signs off all four revisions.
+**Status: releases 1.7 (87.5 MHz) and 2.5 (100 MHz) are signed off, each
+as a base and a south-pin revision.** They have the RTL, constraints and
+sign-off configurations of releases 1.6 and 2.4. The routed-database
+stages hold the `pix_clk` trunk nets, minimum-area patches included, as
+special shapes while they route (`flow/held_nets.tcl`). Each base places an antenna diode beside every SRAM input and every
+gate that an SRAM output drives (`flow/macro_diodes.tcl`), because the
+macros' own wire and gates are not seen by the router's antenna check. The
+project's strict antenna check (`tests/antenna_strict.py`) runs the kit's
+deck on every final GDS with the metal inside the macros, counting a diode
+only from the metal that joins it. Each grade is a base with its spare
+groups placed before the clock tree, and a south-pin revision made on the
+routed base in metal only, with 0 cells changed. `make signoff` builds and
+signs off all four revisions, and `make views views-eco views-100
+views-eco-100` writes their hand-off views.
 
 The flows of releases 1.1 to 1.3 (the functional ECO `eco/timer_fix.tcl`,
 the spare stage on a routed base `eco/spare_cells.tcl`, the metal-only
@@ -49,15 +45,15 @@ signoff` build releases 1.3 and 2.0.
 
 ## Targets and results
 
-Figures come from the release run (`runs/release24.rst`): `signoff run
---record` on each revision at commit 31294bd, in a clean clone, on
-databases built from the same flow inputs, and the project's own checks
-on the same databases at commit d8a8368. Timing is at the
+Figures come from the release run (`runs/release25.rst`): `signoff run
+--record` on each revision in clean clones at commits c82460e (87.5 MHz)
+and a8ad87d (100 MHz), on databases built from the flow inputs of
+c82460e, and the project's own checks on the same databases. Timing is at the
 slow corner (1.08 V, 125 C) with maximum RC, 5% OCV and 0.35 ns of setup
 uncertainty, in both modes; hold is at the fast corner with minimum RC.
 Earlier releases are in `doc/release.rst`.
 
-| target | specification | 1.6 base (87.5 MHz) | 1.6 south-pin | 2.4 base (100 MHz) | 2.4 south-pin |
+| target | specification | 1.7 base (87.5 MHz) | 1.7 south-pin | 2.5 base (100 MHz) | 2.5 south-pin |
 |---|---|---|---|---|---|
 | pixel clock | 87.5 MHz (11.428 ns); 2.x: 100 MHz (10.0 ns) | setup WNS +0.728 ns | +0.728 ns | setup WNS +0.071 ns | +0.071 ns |
 | hold | no violation, slow and fast corners | WNS +0.047 ns (fast) | +0.047 ns | WNS +0.049 ns (fast) | +0.049 ns |
@@ -71,15 +67,15 @@ Earlier releases are in `doc/release.rst`.
 | clock network power | 20 mW; 22.8 mW at 100 MHz | 16.29 mW (tree, delay stages and gates, `flow/power_groups.py`) | - | 18.41 mW | - |
 | static IR drop | within 3% per rail | 0.098% worst rail | 0.098% | 0.111% | 0.111% |
 | outline, pin edges | about 3:2 at 54%; taps west, depth east (ECO: east half of south edge), ring north | as fixed at RTL freeze, 57.4% final | depth pins on the south edge | the same outline, 57.9% final | depth pins on the south edge |
-| routing, DRC, LVS | clean, no waiver | 0, main deck 0 markers, LVS passes | the same | **2 Metal2 spacing markers** (`routing` and the main deck), LVS passes | the same 2 markers, LVS passes |
+| routing, DRC, LVS | clean, no waiver | 0, main deck 0 markers, LVS passes | the same | 0, main deck 0 markers, LVS passes | the same |
 | antennas | the technology LEF's ratios | `antenna` passes; strict check 0 markers (`tests/antenna_strict.py`) | the same | the same | the same |
 | spare cells | 1% to 3% of the standard cells; each kind within about 250 um | 1,889 with 357 ties, 2.71%; every kind within 245.2 um | 36 corridor buffers used | 1,868 with 353 ties, 2.41%; every kind within 242.1 um | 36 corridor buffers used |
 | ECO size, clock tree | at most 400 cells; clock tree kept | - | 0 cells changed (`frozen` with `base_layers`, `clock_tree`, `outline`; 77 nets rerouted) | - | 0 cells changed (77 nets rerouted) |
 | equivalence | to the RTL and its fresh synthesis | `rtl`, `equiv` pass | the same | `rtl`, `equiv` pass | the same |
 | size | 64,000 logic cells; 96,000 synthesized | 45,381 logic cells; 90,409 synthesized | the same | 45,304 logic cells; 90,246 synthesized | the same |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 90% (three benches); 86.7%, 70% (locked bench, `--release`) | the same | 86.7%, 90% (three benches) | the same |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 90% (three benches); 86.7%, 70% (locked bench, `--release`) | the same | 86.7%, 90% (three benches); 86.7%, 75% (locked bench, `--release`) | the same |
 | coverage | 90% of lines and branches | 100%, 99.1% | the same | 100%, 99.1% | the same |
-| verdict | SIGNOFF PASS | PASS (30); `--release` PASS (31) | PASS (31); `--release` PASS (32) | **FAIL** on `routing` and `drc` (28 passed) | **FAIL** on `routing` and `drc` (29 passed) |
+| verdict | SIGNOFF PASS | PASS (30); `--release` PASS (31) | PASS (31); `--release` PASS (32) | PASS (30); `--release` PASS (31) | PASS (31); `--release` PASS (32) |
 
 ## What is closed and what is open
 
@@ -117,47 +113,41 @@ Closed:
 - the south-pin revision of each grade in metal only on its routed base,
   with 0 cells changed and the clock tree kept (`eco/south_pins_metal.tcl`,
   `eco/metal_only.tcl`);
+- the `pix_clk` trunk nets held with their minimum-area patches while the
+  routed-database stages route (`flow/held_nets.tcl`);
 - the strict antenna check of every final GDS (`tests/antenna_strict.py`,
   in `make checks-14 checks-100`), with its self-test in CI: 0 markers on
   all four revisions;
-- release 1.6 on both revisions: SIGNOFF PASS (30 and 31 checks),
-  `signoff run --release` PASS (31 and 32, after the release run, on its
-  databases and record) and the strict antenna check;
+- releases 1.7 and 2.5 on all four revisions: SIGNOFF PASS with
+  `signoff run --record` (30, 31, 30 and 31 checks) and `signoff run
+  --release` PASS (31, 32, 31 and 32) on the release run's databases and
+  record;
 - every own check of both grades (`make checks-14 checks-100`) on all four
   revisions;
+- the hand-off views of all four revisions (`make views views-eco views-100
+  views-eco-100`), written from the signed-off databases;
 - design reviews R1 to R24 (`doc/design_review.rst`).
 
 Open:
-- release 2.4 is not signed off: its base fails `routing` and `drc` on two
-  Metal2 spacing markers, each between a `pix_clk` trunk net and an SRAM
-  tie net that the diode stage routed again beside it
-  (`clock_tap_west_outer_north_net` and `net3168` at 417.1, 2186.3 um,
-  `clock_tap_west_outer_south_net` and `net36` at 637.9, 874.2 um). The
-  stage holds the trunk nets as special wires while it routes, and the
-  router's own check reported no violation; the south-pin revision, made on that base in metal only, fails the same two (`runs/release24.rst`);
-- `signoff run --release` was not run on release 2.4;
-- the hand-off views (`make views views-eco views-100 views-eco-100`)
-  were not written from the 1.6 and 2.4 databases;
-- the kit's extra DRC rules were not run on releases 1.6 and 2.4;
-- the final 2.4 base keeps 32 cells in runs of single-fanout rebuffer
+- the final 2.5 base keeps 32 cells in runs of single-fanout rebuffer
   cells (the longest of 13) that the repair at global routing strung
   after the placement repair's runs were removed; the last stage took out
   only the buffers of paths within 0.1 ns of failing, and these stay;
 - the move of tree roots out of the spares' reach (`flow/post_cts_100.tcl`)
   moved one root on release 2.2's placement, in a session on a copy, and
-  none in the 2.3 and 2.4 runs, so it has not acted in a release;
+  none in the 2.3 to 2.5 runs, so it has not acted in a release;
 - the flow's stock final report reads a worst static IR drop of 3.24%
-  (VDD) and 3.73% (VSS) on the 2.4 base and 3.08% and 2.80% on the 1.6
+  (VDD) and 3.73% (VSS) on the 2.5 base and 3.08% and 2.80% on the 1.7
   base, with its own supply points and activity, against 0.111% and
   0.098% from sign-off's `grid` check with the feed points at the chip's
   TopMetal2 strap crossings; the difference was not analysed;
 - the first route repair swaps pins without routing the swapped nets
-  again (9 cells on the 2.4 base), so those wires still reach the pins
+  again (9 cells on the 2.5 base), so those wires still reach the pins
   that the swap gave up; LVS and `routing` pass on all four revisions;
 - at a release only the locked bench counts for mutants: with it alone
-  the RTL of releases 1.5 and 1.6 reaches 86.7% and 70% in control, the
-  control figure at its bar (`signoff run --release` on release 1.6), and
-  that of releases 2.3 and 2.4 86.7% and 75% (on release 2.3).
+  the 87.5 MHz RTL reaches 86.7% and 70% in control, the control figure at
+  its bar, and the 100 MHz RTL 86.7% and 75% (`signoff run --release` on
+  releases 1.7 and 2.5).
   The timer survivors 100, 101 and 107 are caught only by the
   subframe-order bench.
   Survivor 11 of the 100 MHz grade inverts a history bank's capture-gate
@@ -180,10 +170,10 @@ Open:
   (`extra_rules = false`), as the command's release bars do for a block
   of over 10,000 cells. They ran with no marker on the GDS of releases 1.3
   and 2.0 (`runs/drc_deck.rst`) and were not run on the GDS of releases
-  1.4 to 2.4. The kit's SRAM macros are black boxes to the deck. No
+  1.4 to 2.5. The kit's SRAM macros are black boxes to the deck. No
   sign-off run checks layer density, and the block has no density fill
   (`doc/integration.rst`);
-- CI aims at 20 minutes; its last run passed in 1,759 s;
+- CI aims at 20 minutes; its last run passed in 2,037 s;
 - the design repair on the routed database estimates wires with
   wire-load models, since its routed mode stops on a net whose guides
   miss a pin (RSZ-0074); registers near their capacitance limit get a
@@ -211,19 +201,19 @@ set, `signoff run signoff/paua_tdn_100.toml --only
 lock,design,bench,coverage,mutants` (the locked bench, the subframe-order
 bench and the status bench on the 2.0 RTL), the subframe-order bench, the
 four-state check, the history assertion's mutant, the mutant of the
-subframe mark and the window bench of release 2.4, the locked bench, the
+subframe mark and the window bench of release 2.5, the locked bench, the
 four-state check, the window bench and the strict antenna check's
-self-test of release 1.6, and beside them the 2.0 flow through detailed placement
+self-test of release 1.7, and beside them the 2.0 flow through detailed placement
 (spare stage included), then the floorplan and scan checks, a scan shift
 through every chain and the early sign-off on the placed 2.0 base. The
-1.6 flow is left out, because the 2.0 flow runs the same floorplan,
+1.7 flow is left out, because the 2.0 flow runs the same floorplan,
 placement and scan scripts. `.ci/run` pins the thread count at 8. Its
-last run passed in 1,759 s, over the 20-minute aim.
+last run passed in 2,037 s, over the 20-minute aim.
 
 | target | does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | release 1.6 flow stages, each redone only when the content of its inputs changes |
-| `make synth-100`, `make place-100`, `make cts-100`, `make grt-100`, `make route-100`, `make gds-100` | the same for release 2.4 |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make gds` | release 1.7 flow stages, each redone only when the content of its inputs changes |
+| `make synth-100`, `make place-100`, `make cts-100`, `make grt-100`, `make route-100`, `make gds-100` | the same for release 2.5 |
 | `make clock-trim`, `make route-repair` | the clock trim and the first repair on the routed database, in the chain to GDS with the second repair at sign-off's slow-corner RC and, at 100 MHz, the removal of single-load buffers from the paths that still fail, then the antenna diodes at the SRAM pins (`flow/macro_diodes.tcl`) |
 | `make eco`, `make eco-100` | the south-pin revision of each grade, in metal only on its routed base |
 | `make signoff` | both bases to GDS side by side, their sign-off runs and strict antenna checks beside the south-pin stages, then the south-pin revisions' sign-off runs and strict antenna checks beside the other own checks (`make checks`) |
